@@ -1,0 +1,293 @@
+Savory-EDC interface
+====================
+
+This is what the chip sees of Savory-EDC at its ports and registers. Data
+formats (edge, segment, directory, tolerance and result words, the CAD
+stream) are defined in the specification.
+
+Streams
+-------
+
+Every stream uses valid and ready, and a word moves on a rising ``clk`` edge
+at which both are high. A source holds valid and its data until the word
+moves. The block never takes back a ready that it raised without a transfer
+unless its mode changes or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, low active, asynchronous assertion
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register-side reset, low active
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``clk``
+     - pixel present
+   * - ``pix_data``
+     - in
+     - 8
+     - ``clk``
+     - gray value
+   * - ``pix_sol``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a line
+   * - ``pix_sof``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a frame
+   * - ``pix_ready``
+     - out
+     - 1
+     - ``clk``
+     - pixel taken; only in inspect mode
+   * - ``cad_valid``
+     - in
+     - 1
+     - ``clk``
+     - CAD word present
+   * - ``cad_data``
+     - in
+     - 64
+     - ``clk``
+     - CAD word
+   * - ``cad_last``
+     - in
+     - 1
+     - ``clk``
+     - last word of the load
+   * - ``cad_ready``
+     - out
+     - 1
+     - ``clk``
+     - CAD word taken; only in load mode, after the directory clear
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result present
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - result record
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - result taken
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - access request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - enables every clock gate and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs, seven on ``clk`` (0 .. 6) and one on ``reg_clk`` (7)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs
+
+Results leave in the order of the edge points. Backpressure on
+``res_ready`` fills the eight-entry output queue, then stops the search,
+then fills the edge queue, and only then lowers ``pix_ready``.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them.
+The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
+valid for a read (0 for a write). The host then lowers ``reg_req``, and the
+block lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle
+after it sees ``reg_ack`` low. An access takes about ten ``reg_clk`` cycles.
+``reg_ack`` stays low while either domain is in reset.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
+ignore writes, and writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x00
+     - ID
+     - RO
+     - 31:16 = 0x5EDC, 15:8 = LANES, 7:0 = 0x01
+     - 0x5EDC0401
+   * - 0x01
+     - CTRL
+     - RW
+     - 1:0 MODE request (0 idle, 1 load, 2 inspect, 3 BIST); 8 COUNT_CLEAR (write 1 clears the counters, reads 0)
+     - 0
+   * - 0x02
+     - STATUS
+     - RO
+     - 1:0 current mode; 2 CHANGING (request differs from current mode); 3 LOADED; 4 BIST_DONE; 5 BIST_PASS; 6 EMPTY (no point in the pipeline)
+     - 0x40
+   * - 0x03
+     - ERROR
+     - RW1C
+     - 0 CAPACITY; 1 FORMAT; 2 BAND; 3 MODE
+     - 0
+   * - 0x04
+     - THRESHOLD
+     - RW
+     - 10:0 edge strength threshold
+     - 64
+   * - 0x05
+     - BIST_FAIL
+     - RO
+     - one bit per macro, 1 when its march failed (see below)
+     - 0
+   * - 0x06
+     - ROWS_USED
+     - RO
+     - 9:0 bank rows taken by the last load
+     - 0
+   * - 0x07
+     - POINT_COUNT
+     - RO
+     - edge points produced
+     - 0
+   * - 0x08
+     - RESULT_COUNT
+     - RO
+     - result records sent
+     - 0
+   * - 0x09
+     - FAIL_COUNT
+     - RO
+     - result records sent with pass 0
+     - 0
+   * - 0x0A
+     - STALL_COUNT
+     - RO
+     - cycles in inspect mode with ``pix_valid`` high and ``pix_ready`` low
+     - 0
+
+Counters are 32 bits and wrap. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
+4 and 5 edge queue macros 0 and 1, 6 directory, 7 .. 10 segment banks 0 .. 3,
+11 tolerance table. BIST_DONE rises when a march ends, and BIST_PASS is 1
+when no bit of BIST_FAIL is set. Both clear when BIST is entered again, and on
+a core reset.
+
+ERROR bits are set by the events below and cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - CAPACITY
+     - a bin of a load would pass bank row 511 and was made empty
+   * - FORMAT
+     - a load header, a bin header or the place of ``cad_last`` was wrong
+   * - BAND
+     - a tolerance word of a load has a band wider than 16 R
+   * - MODE
+     - inspect was requested without a complete load
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CAD words while inspecting, or pixels while loading
+     - Refused: the ready output stays low. The two streams never share a
+       memory in one cycle.
+   * - BIST requested while inspecting
+     - ``pix_ready`` drops, every accepted point leaves as a result, and
+       then the march runs. LOADED is cleared.
+   * - Inspect requested after BIST, a core reset or an incomplete load
+     - Refused, ERROR.MODE is set and CTRL.MODE reads the current mode.
+   * - CTRL written again while a mode change waits
+     - The latest request is the one entered when the drain ends.
+   * - THRESHOLD written during a frame
+     - Takes effect at the next ``pix_sof``.
+   * - COUNT_CLEAR in the same cycle as a count event
+     - The counter reads 0 afterwards; the event is not counted.
+   * - ERROR written with 1 in the cycle that sets the same bit
+     - The bit stays set.
+   * - Core reset during a register read or write
+     - The access is performed again after the reset; ``reg_ack`` rises
+       once, after it. A read returns the value after reset.
+   * - Register-side reset during a read or write
+     - No acknowledge. The core performed the access in full or not at
+       all; the host repeats it.
+   * - Access in the first cycle after either reset ends
+     - Performed normally.

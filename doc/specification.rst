@@ -1,0 +1,568 @@
+Savory-EDC specification
+========================
+
+Savory-EDC compares the edges that a camera sees on a substrate with the
+edges that the CAD data says should be there. Pixels stream in at one per
+cycle. The block finds edge points with subpixel accuracy, looks up the CAD
+segments near each point, measures the signed normal deviation to the
+nearest one and checks it against the tolerance band of that segment's
+feature class. One 64-bit result record leaves for every edge point.
+
+It is a flat IHP SG13G2 hard macro of about 32,000 cells and 12 single-port
+SRAMs, closed at 120 MHz at the slow corner (1.08 V, 125 C). Ports and
+registers are given in the interface specification. This document gives the
+function, the data formats, the modes and the main sizes and margins.
+
+Pipeline
+--------
+
+Everything except the host side of the register bridge runs on the core
+clock ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Job
+     - Memories
+   * - Pixel front end (``pixel_frontend``)
+     - Accepts the pixel stream, keeps four previous lines, forms the 5x5 window
+     - 4 x 512x32 line buffers
+   * - Edge extractor (``edge_extractor``)
+     - Sobel gradient, non-maximum suppression, parabolic subpixel fit, threshold
+     - none
+   * - Edge queue (``edge_buffer``)
+     - 512-point queue between the extractor and the search
+     - 2 x 256x48
+   * - Bin lookup (``bin_lookup``)
+     - Bin index, directory read, row sequencing for the lanes
+     - 1 x 512x32 directory
+   * - Distance lanes (``distance_lane``, LANES copies)
+     - Deviation to one candidate per cycle, running minimum per point
+     - 1 x 512x64 segment bank each
+   * - Lane merge (``lane_merge``)
+     - Minimum across the lanes
+     - none
+   * - Tolerance check (``tolerance_check``)
+     - Band lookup, verdict, result record, output queue
+     - 1 x 256x16 tolerance table
+   * - CAD loader (``cad_loader``)
+     - Parses the CAD stream, writes directory, banks and tolerance table
+     - none
+   * - Register bridge (``reg_bridge``), control registers (``control_regs``)
+     - Host port on ``reg_clk``, crossing, registers, mode control, counters
+     - none
+   * - Memory BIST (``mbist``)
+     - March test of every macro through its BIST port
+     - none
+
+LANES is 4. Every SRAM sits inside a wrapper (``sram_512x32``,
+``sram_256x48``, ``sram_512x64``, ``sram_256x16``), as do the clock gates
+(``clock_gate``) and the synchronizers (``sync_2ff``, ``reset_sync``).
+
+Frames and pixels
+-----------------
+
+A frame is at most 2,048 pixels wide and 1,024 lines high. Pixel ``(x, y)``
+has column ``x`` and line ``y``, both counted from 0 at the frame's first
+pixel, and ``y`` grows downward. ``pix_sof`` marks the first pixel of a frame
+and ``pix_sol`` the first pixel of every line (both are high on the frame's
+first pixel). Every line of a frame must have the same length W of at least
+8 pixels. The block keeps no frame size: the line length follows from the
+marks.
+
+Pixels that arrive in inspect mode before the first ``pix_sof`` are accepted
+and dropped. Pixels of columns beyond 2,047 or lines beyond 1,023 are
+accepted and give no edge points.
+
+The line buffers hold four pixels a word, so each buffer is read once and
+written once every four pixels. The 5x5 window for the pixel just accepted at
+``(x, y)`` covers columns ``x-4 .. x`` and lines ``y-4 .. y``, and its centre
+is ``(cx, cy) = (x-2, y-2)``. A centre is examined only when ``x >= 4`` and
+``y >= 4`` within the same frame, so edge points have
+``2 <= cx <= W-3`` and ``2 <= cy <= H-3``.
+
+Edge extraction
+---------------
+
+All arithmetic below is exact integer arithmetic. ``I(x, y)`` is the 8-bit
+pixel.
+
+Gradient, at each of the nine positions ``(x, y)`` of the centre's 3x3
+neighbourhood::
+
+    gx = I(x+1,y-1) + 2 I(x+1,y) + I(x+1,y+1) - I(x-1,y-1) - 2 I(x-1,y) - I(x-1,y+1)
+    gy = I(x-1,y+1) + 2 I(x,y+1) + I(x+1,y+1) - I(x-1,y-1) - 2 I(x,y-1) - I(x+1,y-1)
+    m  = |gx| + |gy|                       (0 .. 2,040, 11 bits)
+
+Sector of the centre, from its own ``ax = |gx|`` and ``ay = |gy|``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition (first that holds)
+     - Sector
+     - Step ``(sx, sy)``
+   * - ``32 ay <= 13 ax``
+     - horizontal
+     - (1, 0)
+   * - ``32 ax <= 13 ay``
+     - vertical
+     - (0, 1)
+   * - ``gx`` and ``gy`` have the same sign
+     - falling diagonal
+     - (1, 1)
+   * - otherwise
+     - rising diagonal
+     - (1, -1)
+
+The neighbours along the gradient are ``n- = (cx-sx, cy-sy)`` and
+``n+ = (cx+sx, cy+sy)``, with magnitudes ``a = m(n-)``, ``b = m(c)`` and
+``c = m(n+)``. The centre is an edge point when all of these hold::
+
+    b >= threshold,   b > a,   b >= c
+
+The threshold is the THRESHOLD register as sampled at the first pixel of
+the frame, so a write during a frame takes effect at the next frame.
+
+Subpixel fit. The vertex of the parabola through ``a``, ``b`` and ``c`` lies
+``(c - a) / (2 (2b - a - c))`` steps from the centre. With
+``den = 2b - a - c`` (at least 1) the offset in 1/16 pixel is::
+
+    q    = floor(8 |c - a| / den)          (0 .. 8)
+    off  = q if c >= a else -q
+    x16  = 16 cx + off sx
+    y16  = 16 cy + off sy
+
+Direction. The normal direction is coded in 8 bits as
+``{gx < 0, gy < 0, ay > ax, t}`` with the 5-bit tangent
+``t = min(31, floor(32 min(ax, ay) / max(ax, ay)))`` (0 when both are 0).
+
+Strength is ``b``.
+
+Edge record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 14:0
+     - ``x16``, column in 1/16 pixel
+   * - 28:15
+     - ``y16``, line in 1/16 pixel
+   * - 36:29
+     - direction code
+   * - 47:37
+     - strength
+
+Points leave the extractor in raster order of their centres, and results
+leave the block in the same order.
+
+Edge queue and burst envelope
+-----------------------------
+
+The two 256x48 macros form one 512-entry circular queue. Entry ``i`` lies in
+macro ``i mod 2`` at address ``(i div 2) mod 256``. A read and a write that
+meet on one macro in one cycle give the read priority, and the write waits one
+cycle in a holding register. Reads are at least three cycles apart, so
+the next write always goes to the other macro and one holding register is
+enough.
+
+The extractor can't be stopped. The front end therefore lowers ``pix_ready``
+while fewer than 32 queue entries are free, which covers every point that
+pixels already in the front end and extractor can still produce.
+
+The search takes ``max(3, ceil(n / LANES))`` cycles for a point with ``n``
+candidates (see Bin lookup). At one point every four pixels and 16
+candidates the queue neither fills nor empties. A denser burst fills it: a
+run of ``B`` consecutive pixels that each give a point with 16 candidates
+fills the queue by ``3B/4`` entries. The burst envelope is therefore: pixels
+never stall while the queue occupancy stays below 480 entries, which holds
+for a burst of up to 640 consecutive points at 16 candidates that follows an
+empty queue. A full-width horizontal edge (about 2,040 points in one line)
+exceeds it and stalls pixels until the queue drains. The stall is expected
+and is measured by the burst test.
+
+Bins and the directory
+----------------------
+
+A bin is a 64 x 64 pixel tile. For a point at integer position
+``xi = x16 >> 4`` and ``yi = y16 >> 4`` the directory address is
+``{yi[9:6], xi[10:6]}``, so 512 bins cover the frame. The bin centre is at
+pixel ``(64 xi[10:6] + 32, 64 yi[9:6] + 32)``. The lanes work with the point
+relative to that centre, in 1/16 pixel (10-bit signed, -512 .. 511)::
+
+    px = x16 - (1024 xi[10:6] + 512)
+    py = y16 - (1024 yi[9:6] + 512)
+
+Directory word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - first bank row of the bin
+   * - 20:9
+     - candidate count ``n`` (0 .. 2,048)
+   * - 31:21
+     - zero
+
+Candidate ``k`` of a bin lies in bank ``k mod LANES`` at row
+``start + k div LANES``. Every lane reads the same row in the same cycle, so
+a point takes ``r = ceil(n / LANES)`` rows. A bin with ``n = 0`` reads no
+bank and gives a "no segment" result.
+
+Capacity. The banks hold ``LANES x 512 = 2,048`` candidates. A load fits
+when the sum over its bins of ``ceil(n / LANES)`` is at most 512 rows, so at
+most 128 bins can hold 16 candidates each. The loader gives rows to bins in
+stream order and refuses a bin whose rows would pass row 511: that bin is
+marked empty, its segment words are read and dropped, and ERROR.CAPACITY is
+set. A bin's rows therefore never wrap into another bin's rows.
+
+Reach. Every segment is listed in every bin that it passes within the load's
+reach ``R`` (1 .. 32 pixels), and each bin keeps its own copy clipped to the
+bin grown by ``R`` on every side. ``R`` is one value for the whole load,
+given in the load header, and no band of any class may exceed it: a narrow
+segment near a bin must be listed there even when a wider class lies
+nearer. The loader refuses a load whose tolerance table has a band wider
+than ``16 R`` (ERROR.BAND, the load does not complete). A clipped end is
+never nearer a point of its bin than the reach, so clipping changes no
+verdict.
+
+Segment word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - start x, signed, 1/16 pixel, relative to the bin centre
+   * - 21:11
+     - start y, same
+   * - 33:22
+     - unit direction x, signed, 11 fraction bits
+   * - 45:34
+     - unit direction y, same
+   * - 55:46
+     - length, unsigned, 1/4 pixel
+   * - 63:56
+     - feature class
+
+The host rounds the start to the nearest 1/16 pixel and the direction to the
+nearest 1/2048, and rounds the length down to 1/4 pixel, so a stored segment
+never reaches past the true end. Over the longest clipped copy (181 pixels)
+the direction's rounding moves the normal by under 0.06 pixel. This is the
+error budget of the direction.
+
+Tolerance word
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - band on the negative side, 1/16 pixel
+   * - 15:8
+     - band on the positive side, 1/16 pixel
+
+A point passes when ``-band_neg <= deviation <= band_pos``.
+
+Distance to a segment
+---------------------
+
+Each lane computes, for its candidate, with ``d = p - s`` (12-bit signed)::
+
+    t_raw = dx ux + dy uy
+    n_raw = dx uy - dy ux
+    t     = (t_raw + 1024) >>> 11          (projection, 1/16 pixel)
+    n     = (n_raw + 1024) >>> 11          (normal offset, 1/16 pixel)
+    L     = 4 length                       (1/16 pixel)
+    o     = -t if t < 0,  t - L if t > L,  else 0     (overrun)
+
+``>>>`` is an arithmetic shift (floor). With ``a = |n|``:
+
+- inside the span (``o = 0``) the distance is ``a``;
+- beyond an end it is the length of ``(a, o)``, computed by six vectoring
+  steps::
+
+      X = max(a, o) << 4
+      Y = min(a, o) << 4
+      for i in 1 .. 6:
+          if Y >= 0:  X, Y = X + (Y >>> i), Y - (X >>> i)
+          else:       X, Y = X - (Y >>> i), Y + (X >>> i)
+      distance = (14071 X + 2^17) >> 18
+
+  Both updates use the values from before the step. 14071 / 2^14 is the
+  inverse of the steps' gain, 1.16439. The result is within 1/16 pixel of
+  the true distance to the end point.
+
+The distance saturates at 32,767. The comparison key is 16 bits,
+``{distance[14:0], beyond}``, where ``beyond`` is 1 when ``o > 0``. Among
+candidates at the same distance the key prefers one whose span covers the
+point, so a point beyond one trace's end and square to another is given the
+deviation's sign of the second. The deviation that is reported is the
+distance with the sign of ``n`` (positive when ``n >= 0``).
+
+Running minimum and merge. Each lane keeps the smallest key over the rows of
+a point, and on equal keys the earlier row. Slots past ``n`` in the last row
+are ignored. The merge takes the smallest key across the lanes, and on equal
+keys the lower lane. The running-minimum update is one 16-bit compare and
+select in one cycle.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 14:0
+     - ``x16`` of the edge point
+   * - 28:15
+     - ``y16``
+   * - 44:29
+     - deviation, signed, 1/16 pixel
+   * - 52:45
+     - feature class of the nearest segment
+   * - 53
+     - pass: the deviation lies within that class's band
+   * - 54
+     - no segment: the point's bin has no candidates
+   * - 55
+     - beyond: the nearest segment was measured beyond one of its ends
+   * - 63:56
+     - direction code of the edge point
+
+With no segment, deviation, class, pass and beyond are 0.
+
+Bin lookup and latency
+----------------------
+
+An edge point reaches the lane input register with its first candidate four
+clock edges after the edge at which the queue's read address is sampled
+(edge 1), so within the five cycles that the plan allows:
+
+- edge 1 samples the queue's read address;
+- the queue's output, through the macro select, drives the directory address
+  directly, and edge 2 samples it and loads the point register;
+- edge 3 loads the directory register;
+- edge 4 samples the bank address of the first row;
+- edge 5 loads the lane input register with the bank word.
+
+The queue-to-directory path is the one place where a macro output feeds
+logic before a register. The next point is read so that its first row
+follows the last row of the current one: its read edge is
+``max(3, r)`` cycles after the current point's read edge. A point therefore
+takes ``max(3, ceil(n / LANES))`` cycles, and a point with 16 candidates takes
+four. The search issues a point only when the tolerance check has room for
+its result (at most eight points between issue and the output port).
+
+Modes
+-----
+
+The host selects one of four modes with CTRL.MODE. A mode change waits until
+the current mode's work has drained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Accepts
+     - Refuses
+     - Leaves when
+   * - idle (0)
+     - register accesses
+     - pixels, CAD words
+     - at once
+   * - load (1)
+     - CAD words
+     - pixels
+     - the word in progress is written; an unfinished load stays incomplete
+   * - inspect (2)
+     - pixels
+     - CAD words
+     - every accepted point has left as a result
+   * - BIST (3)
+     - nothing
+     - pixels, CAD words
+     - the march has finished
+
+Refused means that the ready output stays low. Entering load clears LOADED,
+then writes a zero count into all 512 directory words (``cad_ready`` is low
+for those 512 cycles), so a bin that the new load leaves out is empty.
+Entering inspect needs LOADED: without it the request is refused, the mode
+stays, CTRL.MODE reads back the current mode and ERROR.MODE is set. Leaving
+inspect drops ``pix_ready`` at once and abandons the frame in progress; the
+next inspection starts at a ``pix_sof``. Entering BIST clears LOADED, because
+the march overwrites every macro, and runs the march once.
+
+CAD load
+~~~~~~~~
+
+A load is a sequence of 64-bit words on the CAD stream, and ``cad_last``
+marks its final word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - header
+     - bits 63:48 = 0x5EDC, bits 5:0 = reach ``R`` in pixels (1 .. 32), other bits 0
+   * - 64 tolerance words
+     - word ``i`` holds classes ``4i .. 4i+3``, class ``4i+j`` in bits ``16j+15 : 16j``
+   * - bin header
+     - bits 63:60 = 0xB, bits 20:9 = count ``n``, bits 8:0 = bin, other bits 0
+   * - ``n`` segment words
+     - the bin's candidates, ``k = 0 .. n-1``, in order
+
+Bin records (a header and its segment words) follow the tolerance words in
+any order of bins. A bin appears at most once. ``cad_last`` must come on the
+last word of a record (the last tolerance word, a bin header with ``n = 0``,
+or a bin's last segment word). The load completes at that word, and LOADED
+is set if no format or band error was seen. A wrong header, bin header or
+misplaced ``cad_last`` sets ERROR.FORMAT, and the loader then drops words up
+to and including ``cad_last``. ROWS_USED gives the rows that the load took.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the host side of the
+register bridge. Each is asserted asynchronously and released through its
+own ``reset_sync``. Each must be held low for at least four cycles of the
+slower clock (80 ns), and both clocks must run while it is low. ``test_mode``
+bypasses both reset synchronizers.
+
+A core reset alone clears every core register: mode idle, LOADED 0, errors,
+counters and the pipeline. The SRAM contents are then undefined, so the CAD
+tables must be loaded again before inspection. ``pix_ready``, ``cad_ready``
+and ``res_valid`` are low while the core is in reset. The host side sees the
+core reset through a two-flop synchronizer and holds ``reg_ack`` low. A
+register access that the core reset cuts is performed again once the core
+is out of reset, so its write lands in the reset register file and its read
+returns the value after reset. The host sees a single acknowledge, after the
+reset.
+
+A register-side reset alone clears the host side of the bridge. ``reg_ack``
+is low during it. The core sees it through a two-flop synchronizer, as a
+synchronous clear, and its stream traffic goes on. A cut access was either
+performed in full by the core or not at all, and was not acknowledged, so
+the host repeats it. The held address and data registers are not reset, so
+a cut access never reaches another address.
+
+Neither domain's logic is cleared asynchronously by the other domain's
+reset. The handshake's acknowledge passes three flops on the host side and
+the core-reset flag two, so an acknowledge that was already in flight when
+the core reset began is never given during the reset.
+
+Clocks and modes of timing
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns
+     - 0.05 ns
+   * - Register
+     - ``reg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 0.6 ns
+     - 0.05 ns
+   * - Scan shift
+     - ``clk`` and ``reg_clk``
+     - 40 ns (25 MHz)
+     - 1.2 ns
+     - 0.05 ns
+
+Timing modes are ``func`` and ``shift``. Sign-off is at the kit's slow,
+typical and fast corners with 5% on-chip variation. Every flop is a scan
+flop, and every clock gate has a test enable driven by ``test_mode``.
+
+Unit boundaries
+---------------
+
+The top level, ``savory_edc``, holds the macro wrappers, the clock gates,
+the reset synchronizers and the multiplexers that give each shared macro to
+its user in the current mode (the loader in load mode, the search in inspect
+mode, the march in BIST). The units meet as follows. All signals are on
+``clk`` and active high unless named ``_n``.
+
+Front end to extractor. ``win_valid`` marks a window for the pixel just
+accepted, with ``win_pixels[8*(5r+c) +: 8]`` the pixel at line ``cy-2+r`` and
+column ``cx-2+c`` (``r = 0`` is the oldest line, ``c = 0`` the leftmost
+column), and ``win_x``, ``win_y`` its centre. ``frame_start`` is high with the
+window slot of a frame's first pixel, even though that slot is not valid,
+and the extractor samples the threshold then. The front end raises
+``pix_ready`` only while ``enable`` and ``room`` are high, from a register.
+
+Extractor to edge queue. ``pt_valid`` writes ``pt_record`` (the edge record)
+into the queue, which can't refuse it. ``room`` is high while more than 32
+entries are free.
+
+Edge queue to bin lookup. ``rd_req`` in a cycle with ``empty`` low pops the
+head entry. Its edge record appears on ``rd_data`` during the next cycle,
+straight from the selected macro's output (the path to the directory
+address).
+
+Bin lookup to lanes. In each row cycle the lookup drives ``bank_addr`` and
+``bank_men`` together with the registered ``row_valid``, ``slot_valid``
+(candidate ``row*LANES + lane`` exists), ``row_first``, ``row_last`` and the
+point's ``row_px`` and ``row_py``. Each lane registers these with its
+bank's output at the next edge (the lane input register). A bin with no
+candidates gives one row cycle with ``row_first`` and ``row_last`` high, no
+slot valid and no bank enabled. At the point's first row the lookup also
+pushes ``info_data = {direction, y16, x16}`` into the tolerance check. It
+issues a point only while ``point_room`` is high.
+
+Lanes to merge. Every lane has the same fixed latency. At a point's last row
+each lane gives one ``res_valid`` cycle with ``res_found`` (a valid slot was
+seen), ``res_key``, ``res_dev`` and ``res_class``. The merge takes the
+lowest key over the lanes that found one and gives ``out_found``,
+``out_dev``, ``out_class`` and ``out_beyond`` (the key's bit 0).
+
+Merge to tolerance check. The tolerance check pops the oldest point
+information for every ``m_valid``, reads the band of ``m_class``, and
+writes the result record into its eight-entry output queue. ``point_room``
+is high while fewer than eight points are between issue and the output port.
+
+Loader. ``start`` pulses in the first cycle of load mode. The loader clears
+the directory, then takes words while ``enable`` is high. ``load_done`` pulses
+when a load completes without a format or band error; the error outputs
+pulse when their event is seen. ``busy`` is high while a word is still being
+written or the directory is being cleared.
+
+Register bridge to control registers. ``acc_valid`` pulses for one ``clk``
+cycle per access with ``acc_we``, ``acc_addr`` and ``acc_wdata`` held.
+``acc_rdata`` is the addressed register's value in that cycle.
+
+Control registers. ``mode_load``, ``mode_inspect`` and ``mode_bist`` give
+the current mode from registers, and they enable the clock gate of each
+mode's units. ``accept`` is low while a mode change waits, and the units stop
+taking new work then. The change happens once the unit drains: the loader
+not ``busy``, ``inspect_empty`` (front end, extractor, queue, lookup, lanes,
+merge and tolerance check all empty), or the march not ``busy``.
+``load_start`` and ``bist_start`` pulse in the first cycle of their modes.
+
+March. ``mbist`` drives every macro's BIST port at once. Macros whose bit of
+``DEEP`` is 0 have 256 words and are enabled only below address 256.
+``bist_en`` switches only with every macro idle in the cycle before and
+after. Each wrapper registers whether its output word was all ones or all
+zeros, one cycle after the read data, and the march compares that with the
+background that it wrote.

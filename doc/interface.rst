@@ -10,8 +10,9 @@ Streams
 
 Every stream uses valid and ready, and a word moves on a rising ``clk`` edge
 at which both are high. A source holds valid and its data until the word
-moves. The block never takes back a ready that it raised without a transfer
-unless its mode changes or the core is reset.
+moves. ``pix_ready`` also falls without a transfer when the edge queue runs
+short of room, and every ready falls when the mode changes or the core is
+reset.
 
 .. list-table::
    :header-rows: 1

@@ -122,8 +122,9 @@ The neighbours along the gradient are ``n- = (cx-sx, cy-sy)`` and
 
     b >= threshold,   b > a,   b >= c
 
-The threshold is the THRESHOLD register as sampled at the first pixel of
-the frame, so a write during a frame takes effect at the next frame.
+The threshold is the THRESHOLD register as it stands four cycles after the
+frame's first pixel is accepted, so a write during a frame takes effect at
+the next frame.
 
 Subpixel fit. The vertex of the parabola through ``a``, ``b`` and ``c`` lies
 ``(c - a) / (2 (2b - a - c))`` steps from the centre. With
@@ -229,7 +230,8 @@ bin grown by ``R`` on every side. ``R`` is one value for the whole load,
 given in the load header, and no band of any class may exceed it: a narrow
 segment near a bin must be listed there even when a wider class lies
 nearer. The loader refuses a load whose tolerance table has a band wider
-than ``16 R`` (ERROR.BAND, the load does not complete). A clipped end is
+than ``16 R`` on either side (ERROR.BAND): the load does not complete, and
+the loader drops words up to and including ``cad_last``. A clipped end is
 never nearer a point of its bin than the reach, so clipping changes no
 verdict.
 
@@ -256,9 +258,11 @@ Segment word
 
 The host rounds the start to the nearest 1/16 pixel and the direction to the
 nearest 1/2048, and rounds the length down to 1/4 pixel, so a stored segment
-never reaches past the true end. Over the longest clipped copy (181 pixels)
-the direction's rounding moves the normal by under 0.06 pixel. This is the
-error budget of the direction.
+never reaches past the true end. A unit component of +1 is stored as
+2047/2048. Each component is then within 1/4096 of the true one, so over the
+longest clipped copy (181 pixels) the direction's rounding moves the normal
+by at most 181 x 1.414 / 4096 = 0.0625 pixel. This is the error budget of the
+direction.
 
 Tolerance word
 ~~~~~~~~~~~~~~
@@ -432,6 +436,8 @@ or a bin's last segment word). The load completes at that word, and LOADED
 is set if no format or band error was seen. A wrong header, bin header or
 misplaced ``cad_last`` sets ERROR.FORMAT, and the loader then drops words up
 to and including ``cad_last``. ROWS_USED gives the rows that the load took.
+Once a load has ended, ``cad_ready`` stays low until load mode is entered
+again.
 
 Resets
 ------
@@ -566,3 +572,107 @@ March. ``mbist`` drives every macro's BIST port at once. Macros whose bit of
 after. Each wrapper registers whether its output word was all ones or all
 zeros, one cycle after the read data, and the march compares that with the
 background that it wrote.
+
+Timing budgets
+--------------
+
+The SRAMs are slow at the slow corner. Their clock-to-output is 6.4 to
+6.7 ns for the 512-word macros and 5.0 to 5.6 ns for the 256-word ones,
+before the 5% derate, against the 8.333 ns period with 0.25 ns of setup
+uncertainty. So every macro output goes straight into a register placed
+beside the macro's pins, with no logic in between. With a 6.7 ns output
+derated to 7.0 ns, a 0.35 ns register setup and 0.25 ns of uncertainty, that
+leaves about 0.7 ns for the wire. The one exception is the edge queue's
+output, which drives the directory address through the macro select: about
+5.9 ns derated plus the select and the wire, against the directory's
+negative address setup, for about 1.5 ns of slack. That is why the
+directory is placed beside the edge queue macros.
+
+Address and data setup times of the macros are negative, so paths into
+them are easy. Their hold times are large and largest at the slow corner:
+about 0.9 ns on the address and 1.0 ns on the data there, 0.6 ns at typical
+and 0.4 ns at fast. A register beside a data pin gives about 0.35 ns of
+clock-to-output, derated early, so the hold budget is made up in two parts.
+The clock tree clocks the macros up to 0.4 ns early, which also helps their
+read paths, and delay cells at the macro inputs make up the rest, about one
+a pin on roughly 700 functional inputs and on the BIST inputs ahead of their
+fanout. These are about 1,500 cells. Hold is budgeted at the slow corner
+first.
+
+Core clock skew over every ``clk`` sink, the macros' clock pins included,
+stays within 0.6 ns, so the macros' 0.4 ns of useful skew fits inside it.
+
+Port budgets are the external delays that the chip allows: 3.3 ns on the
+pixel stream (the deserializer next door), 4.6 ns on the CAD stream (from
+the host DMA across the die), 4.2 ns on the results, and 9 ns each way on
+the register port at 50 MHz. Test ports get half their clock's period. Every
+stream input is registered before use and every ready or valid output comes
+from a register, so each budget leaves at least 3.5 ns inside the block.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of width W and height H with its northeast
+quarter (x above W/2, y above H/2) notched out for the deserializer. The
+notch is real in the layout: no cell, macro, strap, pin or wire lies there,
+and the block's LEF gives the L-shaped outline. The core follows the same L
+shape.
+
+Utilization is the standard-cell area (fill excluded) plus the macro area,
+over the L-shaped core area, and it is 52% at RTL freeze. The macros take
+1.169 mm2 (four 512x64 banks at 784.5 x 191.3 um, five 512x32 macros at
+416.6 x 191.3 um, two 256x48 at 596.5 x 118.8 um and one 256x16 at
+236.8 x 118.8 um). With about 0.70 mm2 of cells after scan, the clock tree and
+repair, the L core is about 3.6 mm2, which for an L of three quarters of a
+2:1 rectangle gives H near 1,550 um and W near 3,100 um. The first synthesis
+replaces the cell estimate, and the outline is fixed at RTL freeze.
+
+Data flows from east to west. The pixel front end and the extractor sit in
+the lower-right quadrant, below the notch, with two line buffers in a row
+under the notch face (pins down) and two along the south edge (pins up).
+The pixel pins sit on the notch's horizontal face above them. The two edge
+queue macros sit at the west end of that quadrant, pins facing each other
+across their control logic, with the directory beside them.
+
+The four segment banks form a column along the west edge. Bank 0 (pins
+down) and bank 1 (pins up) face a strip about 280 um high that holds lanes
+0 and 1, and banks 2 and 3 do the same around lanes 2 and 3. Each strip runs
+east past the banks across most of the left half, because two lanes need
+about 0.2 mm2 of cells and their local density must stay at 65% or below.
+The backs of banks 1 and 2 face a 140 um channel that holds the output queue
+and the result registers, and the results leave on the west edge there. The
+column is then 765 + 560 + 140 = 1,465 um, inside H. The lookup, the merge
+and the tolerance table lie east of the column between the strips, the
+control registers and BIST above the upper strip, and the CAD loader and
+register bridge below the lower strip near their south-edge pins.
+
+Macros are placed at R0 or MX only, on the manufacturing grid, with a 40 um
+halo and their pins facing the logic that they serve. Signals route on
+Metal1 to Metal5. The CAD stream, the register port, clocks, resets and test
+ports are on the south edge, the results on the west edge.
+
+Power
+-----
+
+The grid uses Metal1 rails, Metal5 stripes over the macros (which meet the
+macros' Metal4 supply pins), and TopMetal1 and TopMetal2 straps over the
+whole L. The chip's ring feeds each rail at five taps on TopMetal2, and these
+are the block's only supply pins: two on the west edge at H/4 and 3H/4, two
+on the south edge at W/4 and 3W/4, and one on the east edge at H/4, below
+the notch. Each is a 20 um TopMetal2 pin, with VDD and VSS side by side.
+
+The limit is 2% static drop per rail (24 mV of 1.2 V, at the typical corner)
+at 1.25 times the power-virus power. Static drop is linear in the load
+current, so that is 1.6% at the virus power itself, which is the limit that
+sign-off applies to the virus run. The sustained workload is held to 2%. If
+this block is later part of a hierarchy, its share of the chip's drop budget
+must be agreed with the level above, since the drops add.
+
+The power virus is the testbench run ``+test=virus``. Its image gives one
+edge point in every four pixels, every point falls in a bin with 16
+candidates, the segment data are random, every lane and bank is busy in
+every cycle and pixels never stall. The sustained workload is the run
+``+test=workload``, a continuous synthetic substrate image with realistic
+CAD data at the stated throughput. Both print their stall cycles and
+candidates per cycle over a window that starts once the line buffers have
+filled.

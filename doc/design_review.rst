@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, and who worked concrete cases through it. Each row below is a fault that
+they showed, with its failing case, the fix that went into the
+specification, and the test or run that must show the fix. Rows R-11 to R-16
+come from a second reading of the plan. The "Status" column says what has
+been run so far, and a row stays open until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R-1
+     - The bank column did not fit and the lanes were too dense. Four banks
+       (765 um), two 300 um strips and a 199 um channel came to 1,564 um
+       against a height of 1,548 um, and two lanes (about 0.197 mm2) in a
+       784 x 220 um strip were at 114% density.
+     - blocker
+     - Strips of about 280 um run east past the banks across the left half.
+       The tolerance table moves east of the column, and the channel is
+       140 um, so the column is 1,465 um. Lane regions are sized for 65%
+       density or less.
+     - Floorplan check on the placed design (column fit, region density),
+       placement run with no overflow.
+     - open
+   * - R-2
+     - Hold into the SRAMs is worst at the slow corner (address 0.89 ns,
+       data 1.03 ns). A register beside a data pin (0.35 ns clock to output,
+       derated early) with the macro clocked 0.4 ns early still misses by
+       0.33 ns.
+     - serious
+     - Macros are clocked up to 0.4 ns early, within the 0.6 ns skew limit,
+       and delay cells at the macro inputs make up the rest (about 1,500
+       cells, counted in the size). Hold is budgeted at the slow corner
+       first.
+     - Hold slack at all three corners in the routed sign-off run, and the
+       cell count at synthesis and after hold repair.
+     - open
+   * - R-3
+     - The point-to-lane chain took six cycles under the rule that every
+       macro output is registered before use.
+     - serious
+     - The edge queue's output drives the directory address through the
+       macro select, the one exception to the rule, and the directory is
+       placed beside the edge queue. The path has about 1.5 ns of slack at
+       the slow corner.
+     - RTL assertion on the four-edge latency in every bench run, and the
+       slow-corner report of the queue-to-directory path.
+     - open
+   * - R-4
+     - Only 128 bins can hold 16 candidates. A bin starting at row 510 with
+       16 candidates read rows 510, 511, 0 and 1, and a bin with no
+       candidates read an unrelated row.
+     - serious
+     - The capacity rule (at most 512 rows) is in the specification. The
+       loader refuses a bin that would pass row 511, marks it empty and
+       sets ERROR.CAPACITY. An empty bin reads no bank and gives a "no
+       segment" record.
+     - Testbench run ``capacity`` (rows 508 to 511, an overflowing bin, an
+       empty bin).
+     - open
+   * - R-5
+     - With a global start, 27 bits were left for direction and length. A
+       segment from (0, 0) to (1000, 7) rounded its direction to 1/128 and
+       put a perfect edge point 0.81 pixel off the line.
+     - serious
+     - Each bin keeps its own copy, clipped to the bin grown by the reach,
+       with the start relative to the bin centre (11 bits each), direction
+       12 bits each, length 10 bits in 1/4 pixel and class 8 bits. The
+       normal error is at most 1/16 pixel over 181 pixels.
+     - Reference-model check of the budget, and the long-segment case of
+       testbench run ``geometry``.
+     - open
+   * - R-6
+     - A full-width horizontal edge gives a point in every pixel. With the
+       swap-when-empty rule of the ping-pong pair, pixels stalled for about
+       4,600 cycles although the image averaged one point in four pixels.
+     - serious
+     - The two macros form one interleaved 512-entry queue, and the
+       specification states the burst envelope (640 points at 16
+       candidates after an empty queue).
+     - Testbench run ``burst`` (stall figure against the envelope) and the
+       sustained workload with no stall.
+     - open
+   * - R-7
+     - Adding the overrun to the normal distance overstated a corner. Point
+       (103, 103) against segments meeting at (100, 100) got a key of 6
+       pixels against a true 4.24, failed a 5-pixel band, and let a
+       parallel segment at 5 pixels win with the wrong class.
+     - serious
+     - Beyond an end the distance is the length of (n, o) (see R-13).
+     - Reference-model check, and the corner case of testbench run
+       ``geometry``.
+     - open
+   * - R-8
+     - A core reset with an acknowledge already in the register-clock
+       synchronizer let ``reg_ack`` rise during the reset, so a write was
+       acknowledged and lost. A register-side reset in mid-request cleared
+       the held address while the core sampled it.
+     - serious
+     - The core-reset flag reaches the host side in two flops and the
+       acknowledge in three, so the acknowledge is never given during the
+       reset, and a cut access is performed again after it. The held
+       address and data registers have no reset. The specification states
+       the outcome of every cut access.
+     - Testbench runs ``core_reset`` and ``reg_reset``.
+     - open
+   * - R-9
+     - The cell ceiling of 64,000 lets up to 96,000 logic cells pass the
+       size check against a planned 32,000.
+     - serious
+     - Not adopted. Synthesis settings alone move the count by half, so the
+       ceiling is twice the estimate. The planned size is held by the count
+       at the first synthesis, the choice of LANES and the 52% outline.
+     - Cell count at the first synthesis, in the run table.
+     - open
+   * - R-10
+     - The sustained workload could not be judged by the same limits, which
+       name the virus and a 1.6% drop.
+     - minor
+     - A second configuration, ``savory_edc_sustained``, with its own limits
+       (the workload run and 2%).
+     - Sign-off of that configuration on the routed layout.
+     - open
+   * - R-11
+     - An overlong trace end gave the wrong sign. Edge A from (20.1875, 0)
+       to (0, 0) and edge B from (0, 0) to (0, -20), point (-3, -1/16): with
+       A's length rounded up to 20.25, A's key was 2.96 against B's 3, and
+       the block reported -2.96 instead of +3. At (-3, 0) with exact lengths
+       the keys tied and candidate order decided the sign.
+     - serious
+     - The host rounds lengths down, so a stored segment never passes its
+       true end. The key's low bit is 1 beyond an end, so at equal distance
+       a segment that covers the point wins.
+     - Trace-end case of testbench run ``geometry``.
+     - open
+   * - R-12
+     - Each reset cleared handshake flops of the other, running domain
+       asynchronously, so a control write could load in part or go
+       metastable, and ``reg_ack`` could drop in mid-cycle.
+     - serious
+     - Each domain sees the other's reset only through a two-flop
+       synchronizer, as a synchronous clear. Each reset must be held for
+       four cycles of the slower clock, so the other side always sees it.
+     - Testbench runs ``core_reset`` and ``reg_reset``, and the crossing
+       check of sign-off.
+     - open
+   * - R-13
+     - The approximate end distance picked a farther segment. A point
+       beyond A's end with n = 8 and o = 3 (true 8.54) got a key of 9.125,
+       and B with the point inside its span at 9 won.
+     - serious
+     - The lanes compute the length of (n, o) in six pipelined vectoring
+       steps, within 1/16 pixel.
+     - Reference-model check against floating point, and the end-distance
+       case of testbench run ``geometry``.
+     - open
+   * - R-14
+     - With each segment listed by its own tolerance, a narrow segment at
+       x = 61 (2-pixel band) was left out of the bin at x = 64 while a wide
+       one at x = 74 (12-pixel band) was listed, so a point at x = 64.5
+       passed against the wrong segment.
+     - serious
+     - One reach per load, given in the load header, no smaller than any
+       band in the load. The loader refuses a load with a wider band
+       (ERROR.BAND).
+     - Band and narrow-segment cases of testbench run ``geometry``.
+     - open
+   * - R-15
+     - A core reset during inspection can corrupt the SRAMs, whose inputs
+       change inside their hold window, and the host would resume without
+       reloading.
+     - serious
+     - A core reset clears LOADED, and inspection is refused until a new
+       load has completed.
+     - Testbench run ``core_reset``.
+     - open
+   * - R-16
+     - A bin missing from a new load kept its old directory entry and was
+       compared with another bin's segments.
+     - serious
+     - Entering load mode writes a zero count into all 512 directory words
+       before the first word is taken.
+     - Second load of testbench run ``capacity``.
+     - open
+
+The reviewers found these parts sound: the line buffers' one read and one
+write per word every four pixels, the bin address, the macro area of
+1.169 mm2, the derived outline, the fit of the lower-right quadrant, the pin
+counts per edge, the macro-to-register setup (about 0.7 ns of slack at the
+slow corner), the shared bank address, the 16-bit running minimum, the 1.6%
+drop limit at the virus power, the binding of clock and port limits by name
+and mode, and the BIST-enable rule and A_DLY tie of the SRAM datasheet.

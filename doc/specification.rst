@@ -305,10 +305,12 @@ Each lane computes, for its candidate, with ``d = p - s`` (12-bit signed)::
       distance = (14071 X + 2^17) >> 18
 
   Both updates use the values from before the step. 14071 / 2^14 is the
-  inverse of the steps' gain, 1.16439. The result is within 1/16 pixel of
-  the true distance to the end point.
+  inverse of the steps' gain, 1.16439. Over every pair that can occur the
+  result lies within 0.066 pixel of the true distance to the end point.
 
-The distance saturates at 32,767. The comparison key is 16 bits,
+Since ``|dx|`` and ``|dy|`` are at most 1,535, ``|n|`` and ``o`` are at most
+3,070 and the distance at most 4,342, so the 15-bit field below never
+overflows. The comparison key is 16 bits,
 ``{distance[14:0], beyond}``, where ``beyond`` is 1 when ``o > 0``. Among
 candidates at the same distance the key prefers one whose span covers the
 point, so a point beyond one trace's end and square to another is given the

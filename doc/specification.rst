@@ -532,8 +532,10 @@ address).
 Bin lookup to lanes. In each row cycle the lookup drives ``bank_addr`` and
 ``bank_men`` together with the registered ``row_valid``, ``slot_valid``
 (candidate ``row*LANES + lane`` exists), ``row_first``, ``row_last`` and the
-point's ``row_px`` and ``row_py``. Each lane registers these with its
-bank's output at the next edge (the lane input register). A bin with no
+point's ``row_px`` and ``row_py``. The bank samples the address at the end
+of that cycle. Each lane registers the row signals at the same edge and
+again, together with its bank's output, at the edge after (the lane input
+register). A bin with no
 candidates gives one row cycle with ``row_first`` and ``row_last`` high, no
 slot valid and no bank enabled. At the point's first row the lookup also
 pushes ``info_data = {direction, y16, x16}`` into the tolerance check. It

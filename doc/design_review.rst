@@ -110,7 +110,10 @@ been run so far, and a row stays open until its test or run has passed.
        acknowledge in three, so the acknowledge is never given during the
        reset, and a cut access is performed again after it. The held
        address and data registers have no reset. The specification states
-       the outcome of every cut access.
+       the outcome of every cut access. A window of two ``reg_clk`` cycles
+       at the start of a core reset remains, in which an access that the
+       core had finished can still be acknowledged. No synchronized flag
+       can close it, and the access was performed before the reset.
      - Testbench runs ``core_reset`` and ``reg_reset``.
      - open
    * - R-9

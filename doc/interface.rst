@@ -166,7 +166,10 @@ The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
 valid for a read (0 for a write). The host then lowers ``reg_req``, and the
 block lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle
 after it sees ``reg_ack`` low. An access takes about ten ``reg_clk`` cycles.
-``reg_ack`` stays low while either domain is in reset.
+``reg_ack`` stays low while the register side is in reset. It does not rise
+while the core is in reset, except in the first two ``reg_clk`` cycles of a
+core reset for an access that the core had already finished (see the
+specification, "Resets").
 
 Registers
 ---------

@@ -454,11 +454,13 @@ A core reset alone clears every core register: mode idle, LOADED 0, errors,
 counters and the pipeline. The SRAM contents are then undefined, so the CAD
 tables must be loaded again before inspection. ``pix_ready``, ``cad_ready``
 and ``res_valid`` are low while the core is in reset. The host side sees the
-core reset through a two-flop synchronizer and holds ``reg_ack`` low. A
-register access that the core reset cuts is performed again once the core
-is out of reset, so its write lands in the reset register file and its read
-returns the value after reset. The host sees a single acknowledge, after the
-reset.
+core reset through a two-flop synchronizer, and from then until the core is
+out of reset it gives no new acknowledge. A register access that the core
+reset cuts is performed again once the core is out of reset, so its write
+lands in the reset register file and its read returns the value after reset.
+The host sees a single acknowledge, after the reset. An acknowledge is never
+given for an access that was not performed, and once given it stays high
+until the host lowers ``reg_req``.
 
 A register-side reset alone clears the host side of the bridge. ``reg_ack``
 is low during it. The core sees it through a two-flop synchronizer, as a
@@ -469,8 +471,13 @@ a cut access never reaches another address.
 
 Neither domain's logic is cleared asynchronously by the other domain's
 reset. The handshake's acknowledge passes three flops on the host side and
-the core-reset flag two, so an acknowledge that was already in flight when
-the core reset began is never given during the reset.
+the core-reset flag two, so an acknowledge that enters the synchronizer as
+the core reset begins is held back and the access is performed again. One
+window remains, because the host side can only learn of the core reset
+through its synchronizer: an access that the core finished up to two
+``reg_clk`` cycles before its reset can still be acknowledged in the first
+two ``reg_clk`` cycles (40 ns) of the reset. That access was complete, and
+the reset then clears its effect like that of any earlier write.
 
 Clocks and modes of timing
 --------------------------

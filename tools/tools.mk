@@ -1,0 +1,69 @@
+# Tools of the project, and the synthesis and equivalence rules
+
+GATESYN := gatesyn
+EQCHECK := eqcheck
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	TOP=$(TOP) LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)" RTL_FILES="$(RTL_FILES)" \
+	SDC_FILE=$(FUNC_SDC) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses
+# paths through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+EQCHECK_DIR := build/eqcheck
+EQCHECK_RESULT := $(EQCHECK_DIR)/passed
+EQCHECK_INPUTS := $(EQCHECK_DIR)/in
+
+# The reference keeps no scan outputs, and the netlist copy has them as wires.
+$(EQCHECK_INPUTS)/netlist.v: $(SYNTH_NETLIST) $(RTL_FILES)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_INPUTS)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	  --findings $(EQCHECK_INPUTS)/reference.findings -o $(EQCHECK_INPUTS)/reference.v $(RTL_FILES) \
+	  > $(EQCHECK_DIR)/reference.log 2>&1 || { cat $(EQCHECK_DIR)/reference.log; exit 1; }
+	! grep -E '^(z|undriven|full_case|parallel_case|latch|stop) ' $(EQCHECK_INPUTS)/reference.findings \
+	  || { echo "these reference findings need a review of golden_x and three_state in the job"; exit 1; }
+	cp -r $(SYNTH_STAGES) $(EQCHECK_INPUTS)/stages
+	perl -0pe 's/,\s*scan_out\b//; s/\boutput(\s+\[7:0\]\s+scan_out;)/wire$$1/' $(SYNTH_NETLIST) > $@
+	! grep -qE '^\s*output.*\bscan_out\b' $@
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(EQCHECK_RESULT): $(EQCHECK_INPUTS)/netlist.v tools/eqcheck.yaml
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep 'Verdict' eqcheck.out; exit $$status
+	touch $@
+
+# The same job on a netlist with one extractor gate swapped must not pass,
+# and must name that gate. Without a reset in the job a real difference can
+# end as exit 2 (no answer) rather than 1, so both count when the gate is named.
+EQCHECK_FAULT_DIR := build/eqcheck_fault
+
+.PHONY: eqcheck-fault
+eqcheck-fault: $(EQCHECK_RESULT)
+	rm -rf $(EQCHECK_FAULT_DIR)
+	cp -r $(EQCHECK_DIR) $(EQCHECK_FAULT_DIR)
+	rm -f $(EQCHECK_FAULT_DIR)/passed
+	perl -0pi -e 's/\bsg13g2_nand2_1(\s+(\S+)\s+\((?:(?!\);).)*?\\u_extractor\.)/sg13g2_nor2_1$$1/s and print STDERR "$$2\n"' \
+	  $(EQCHECK_FAULT_DIR)/in/netlist.v 2> $(EQCHECK_FAULT_DIR)/swapped.txt
+	test -s $(EQCHECK_FAULT_DIR)/swapped.txt
+	cd $$(realpath $(EQCHECK_FAULT_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -E 'Verdict|suspect' eqcheck.out; \
+	  test $$status -eq 1 -o $$status -eq 2 && grep -q "suspect: $$(cat swapped.txt) " eqcheck.out

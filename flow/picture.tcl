@@ -1,0 +1,34 @@
+# Picture of a placed DEF, drawn offscreen
+
+# The offscreen window stays open after an error, so every error ends the run.
+if { [catch {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(PLACED_DEF)
+
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Offscreen, the image is only drawn for an area given in full.
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    ord::dbu_to_microns $value
+  }]
+  file delete $::env(LAYOUT_PICTURE)
+  save_image -area $area -width 1000 $::env(LAYOUT_PICTURE)
+  if { ![file exists $::env(LAYOUT_PICTURE)] } {
+    error "no picture written to $::env(LAYOUT_PICTURE)"
+  }
+} message] } {
+  puts "Error: $message"
+  exit 1
+}
+exit

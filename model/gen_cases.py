@@ -10,6 +10,7 @@ import shutil
 import sys
 import tempfile
 
+import lanes
 import scenes
 from block import INSPECT
 from builder import Line, bin_lists, load_words, rows_needed, tolerance_table, unit_component
@@ -225,12 +226,14 @@ TIE_A, TIE_B, TIE_REST = 9, 10, 11
 END_A, END_B, END_REST = 12, 13, 14
 BEYOND_END, SQUARE = 15, 16
 NARROW, WIDE = 17, 18
+ROUNDING = 19
 
 GEOMETRY_BANDS = {LONG: (16, 16), LOWER: (16, 16), CORNER_TOP: (24, 24), CORNER_LEFT: (24, 24),
                   CORNER_SIDE: (24, 24), CORNER_BOTTOM: (24, 24), CORNER_RIGHT: (24, 24),
                   PARALLEL: (24, 24), TIE_A: (24, 24), TIE_B: (24, 24), TIE_REST: (24, 24),
                   END_A: (24, 24), END_B: (24, 24), END_REST: (24, 24),
-                  BEYOND_END: (32, 32), SQUARE: (32, 32), NARROW: (32, 32), WIDE: (192, 192)}
+                  BEYOND_END: (32, 32), SQUARE: (32, 32), NARROW: (32, 32), WIDE: (192, 192),
+                  ROUNDING: (38, 38)}
 
 
 def square_end(lines, corner, a_length, a_cls, b_cls, rest_cls):
@@ -261,6 +264,8 @@ def geometry():
     board.rect(200, 96, 240, 110, scenes.PAD)
     # bins 65 and 66: a step exactly half a pixel into bin 66
     board.rect(128.5, 140, 160, 180, scenes.PAD)
+    # bin 64: a pad whose left edge gives a point near 45 degrees beyond an end
+    board.rect(20, 150, 40, 170, scenes.PAD)
 
     image = board.render(width, height, seed=0, shade=0, noise=0)
     points = points_by_position(image, run.info[3])
@@ -270,6 +275,7 @@ def geometry():
     end_point = nearest_point(points, 143.5, 90)
     beyond_point = nearest_point(points, 220, 95.5)
     narrow_point = nearest_point(points, 128.5, 160)
+    rounding_point = nearest_point(points, 19.5, 160)
     assert tie_point.y16 % 16 == 0 and end_point.y16 % 16 == 0
     assert narrow_point.x16 == 16 * 128 + 8
 
@@ -292,6 +298,10 @@ def geometry():
     lines += [Line(px - 23, py + 8, px - 3, py + 8, BEYOND_END),
               Line(px + 9, py - 10, px + 9, py + 10, SQUARE)]
     lines += [Line(125, 130, 125, 190, NARROW), Line(138, 130, 138, 190, WIDE)]
+    # |n| = 26 and o = 27 sixteenths: the vectoring's rounding gives 38, and
+    # swapping the larger and smaller leg gives 37. One copy for every lane.
+    px, py = at(rounding_point)
+    lines += [Line(px - 27 / 16 - 10, py - 26 / 16, px - 27 / 16, py - 26 / 16, ROUNDING)] * 4
     lines += [Line(0, 20, 1000, 27, LONG), Line(1000, 44, 0, 44, LOWER)]
 
     # load 0: the same table with a reach of 4 pixels, too small for the wide band
@@ -313,6 +323,9 @@ def geometry():
     assert beyond.cls == BEYOND_END and beyond.beyond and beyond.deviation == 137
     narrow = result_at(phase, narrow_point)
     assert narrow.cls == NARROW and narrow.deviation == 56 and not narrow.passed
+    rounding = result_at(phase, rounding_point)
+    assert rounding.cls == ROUNDING and rounding.beyond and abs(rounding.deviation) == 38, rounding
+    assert lanes.vector_length(26, 27) == 38 and lanes.vector_length(27, 26) == 38
 
     # points on the long edge against the exact line
     norm = math.hypot(1000, 7)

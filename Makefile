@@ -42,3 +42,23 @@ eqcheck: $(EQCHECK_RESULT)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(EQCHECK_FAULT_DIR)
+
+# Continuous integration: model and data, function, synthesis, placement,
+# equivalence of the placed netlist, early sign-off and the floorplan targets
+PYTHON ?= python3
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/savory_edc.toml
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	$(PYTHON) model/check_model.py
+	$(PYTHON) model/gen_cases.py --check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_function -j $(THREADS)
+
+ci-layout: synth
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory eqcheck-placed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)

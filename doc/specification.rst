@@ -56,7 +56,15 @@ clock ``clk``.
      - March test of every macro through its BIST port
      - none
 
-LANES is 4. Every SRAM sits inside a wrapper (``sram_512x32``,
+LANES is 4. The plan sized the block at 32,000 cells (lanes 18,000,
+extractor 6,500, the rest 7,500). The first synthesis counted 35,169 cells,
+12 macros included (lanes about 20,300, extractor 5,700, the rest 9,900,
+mostly the tolerance check's record queue), so the planned size is now about
+35,200 cells before scan, the clock tree and hold repair. Three lanes would
+come nearer 32,000 (29,938 cells) but would take six cycles for a point with
+16 candidates and miss the stated throughput.
+
+Every SRAM sits inside a wrapper (``sram_512x32``,
 ``sram_256x48``, ``sram_512x64``, ``sram_256x16``), as do the clock gates
 (``clock_gate``) and the synchronizers (``sync_2ff``, ``reset_sync``).
 

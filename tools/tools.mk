@@ -67,3 +67,43 @@ eqcheck-fault: $(EQCHECK_RESULT)
 	cd $$(realpath $(EQCHECK_FAULT_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -E 'Verdict|suspect' eqcheck.out; \
 	  test $$status -eq 1 -o $$status -eq 2 && grep -q "suspect: $$(cat swapped.txt) " eqcheck.out
+
+# Equivalence of the last netlist of the placement flow with the RTL. The
+# router's database is handed over as DEF, and the open timer writes its
+# netlist; scan is held off by the job's scan_en constant.
+PLACED_EQCHECK_DIR := build/eqcheck_placed
+PLACED_NETLIST := $(PLACED_EQCHECK_DIR)/placed.v
+OPENROAD_OPEN := openroad
+PLACED_LEF_FILES = $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef \
+                   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	mkdir -p $(PLACED_EQCHECK_DIR)
+	printf 'read_lef %s\n' $(PLACED_LEF_FILES) > $(PLACED_EQCHECK_DIR)/write_netlist.tcl
+	printf 'read_def %s\nwrite_verilog %s\n' $(PLACED_DEF) $@ >> $(PLACED_EQCHECK_DIR)/write_netlist.tcl
+	$(OPENROAD_OPEN) -exit -no_init $(PLACED_EQCHECK_DIR)/write_netlist.tcl > $(PLACED_EQCHECK_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(PLACED_EQCHECK_DIR)/write_netlist.log; exit 1; }
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(EQCHECK_INPUTS)/netlist.v $(PLACED_NETLIST)
+	rm -rf $(PLACED_EQCHECK_DIR)/run
+	mkdir -p $(PLACED_EQCHECK_DIR)/run/in
+	cp $(EQCHECK_INPUTS)/reference.v* $(PLACED_EQCHECK_DIR)/run/in/
+	cp -r $(SYNTH_STAGES) $(PLACED_EQCHECK_DIR)/run/in/stages
+	perl -0pe 's/,\s*scan_out\b//; s/\boutput(\s+\[7:0\]\s+scan_out;)/wire$$1/' $(PLACED_NETLIST) \
+	  > $(PLACED_EQCHECK_DIR)/run/in/netlist.v
+	! grep -qE '^\s*output.*\bscan_out\b' $(PLACED_EQCHECK_DIR)/run/in/netlist.v
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(PLACED_EQCHECK_DIR)/run/job.yaml
+	cd $$(realpath $(PLACED_EQCHECK_DIR)/run) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep 'Verdict' eqcheck.out; exit $$status
+
+# Every executable that the build calls, present before anything runs
+.PHONY: check-tools
+check-tools:
+	@for tool in signoff verilator yosys openroad klayout $(GATESYN) $(EQCHECK) laypnr poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing $(PDK_ROOT)/ihp-sg13g2"; exit 1; }
+	@test -f $(FLOW_HOME)/Makefile || { echo "missing $(FLOW_HOME)/Makefile"; exit 1; }
+	@echo "tools present"

@@ -23,6 +23,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include checks/checks.mk
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 

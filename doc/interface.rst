@@ -240,6 +240,11 @@ ignore writes, and writes to read-only registers are ignored.
      - RO
      - cycles in inspect mode with ``pix_valid`` high and ``pix_ready`` low
      - 0
+   * - 0x0B
+     - SCRATCH
+     - RW
+     - 31:0 free for the host, for example to test the port's data lines
+     - 0
 
 Counters are 32 bits and wrap. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
 4 and 5 edge queue macros 0 and 1, 6 directory, 7 .. 10 segment banks 0 .. 3,

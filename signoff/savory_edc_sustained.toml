@@ -37,3 +37,6 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[decks]
+extra_rules = false

@@ -1,8 +1,8 @@
 # After the clock tree: macro clock lead, port budgets on the built tree, then setup and hold repair
 
 set block [ord::get_db_block]
-set lead_limit $::env(MACRO_CLOCK_LEAD)
-set lead_aim [expr { $lead_limit - $::env(MACRO_CLOCK_LEAD_MARGIN) }]
+set lead_high $::env(MACRO_CLOCK_LEAD_MAX)
+set lead_limit $::env(MACRO_CLOCK_LEAD_LIMIT)
 log_cmd estimate_parasitics -placement
 
 # Late rising arrival at the slow corner, the one that sets the lead
@@ -26,10 +26,18 @@ proc register_mean { macro_pins } {
   return [expr { $sum / $count }]
 }
 
-# Macro clock pins, grouped by the tree net that feeds them
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Macro clock pins, by macro
 set macro_pins {}
-set escaped_pins {}
-set groups {}
+set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {
     continue
@@ -39,31 +47,51 @@ foreach inst [$block getInsts] {
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       error "Macro [$inst getName] has no connected clock pin $name."
     }
-    set pin_name "[$inst getName]/$name"
-    lappend macro_pins [string map {\\ {}} $pin_name]
-    lappend escaped_pins $pin_name
-    dict lappend groups [list [$inst getName] [[$iterm getNet] getName]] $pin_name
+    lappend macro_pins [string map {\\ {}} "[$inst getName]/$name"]
+    dict lappend macros [$inst getName] $iterm
   }
 }
 
-# The tree builder clocks some macros early for their read paths. Where it goes past
-# the lead limit, buffers go in ahead of the macro's clock pins, one at a time, until
-# the macro is back inside the aim; the last buffer may overshoot by one stage.
+# A leaf buffer left without loads goes with its net
+proc drop_if_unloaded { net } {
+  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    odb::dbInst_destroy [[net_driver $net] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# The tree builder may put a macro's two clock pins on different leaves. They share
+# the first pin's net from here on, so that the macro moves as one.
+dict for {inst_name iterms} $macros {
+  set net [[lindex $iterms 0] getNet]
+  foreach iterm [lrange $iterms 1 end] {
+    set other [$iterm getNet]
+    if { $other != $net } {
+      $iterm disconnect
+      $iterm connect $net
+      drop_if_unloaded $other
+    }
+  }
+}
+log_cmd estimate_parasitics -placement
+
+# The tree builder clocks some macros early for their read paths and leaves others with
+# the registers. A macro that leads by more than the band gets buffers ahead of its clock
+# pins, one at a time. A macro left with the registers stays there, and hold repair pads
+# its inputs: moving one up the tree gained lead on the estimates, but the extracted
+# routes then put it past the limit.
 set mean [register_mean $macro_pins]
 set added 0
-dict for {key pins} $groups {
-  lassign $key inst_name net_name
-  set sta_pins [get_pins $pins]
-  for { set step 0 } { $step < $::env(MACRO_CLOCK_MAX_BUFFERS) } { incr step } {
-    set lead [expr { $mean - [late_arrival [lindex $sta_pins 0]] }]
-    if { $lead <= $lead_aim } {
+dict for {inst_name iterms} $macros {
+  set sta_pins [get_pins [lmap iterm $iterms { string cat $inst_name / [[$iterm getMTerm] getName] }]]
+  for { set step 0 } { $step < $::env(MACRO_CLOCK_MAX_STEPS) } { incr step } {
+    if { $mean - [late_arrival [lindex $sta_pins 0]] <= $lead_high } {
       break
     }
-    set iterm [[$block findInst $inst_name] findITerm [lindex [split [lindex $pins 0] /] end]]
-    lassign [$iterm getAvgXY] found x y
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $sta_pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay]
+      -buffer_name macro_clock_buffer -net_name macro_clock_net]
     set_dont_touch $buffer
     incr added
     estimate_parasitics -placement
@@ -71,11 +99,15 @@ dict for {key pins} $groups {
 }
 
 set mean [register_mean $macro_pins]
-foreach pin $escaped_pins {
-  set lead [expr { $mean - [late_arrival [get_pins $pin]] }]
-  puts [format "Macro clock %s: lead %.3f ns" $pin $lead]
-  if { $lead > $lead_limit } {
-    error [format "Macro clock pin %s leads the registers by %.3f ns, over %.3f." $pin $lead $lead_limit]
+dict for {inst_name iterms} $macros {
+  foreach iterm $iterms {
+    set pin [get_pins [string cat $inst_name / [[$iterm getMTerm] getName]]]
+    set lead [expr { $mean - [late_arrival $pin] }]
+    puts [format "Macro clock %s: lead %.3f ns" [get_full_name $pin] $lead]
+    if { $lead > $lead_limit } {
+      error [format "Macro clock pin %s leads the registers by %.3f ns, over %.3f." \
+        [get_full_name $pin] $lead $lead_limit]
+    }
   }
 }
 puts [format "Macro clock lead: %d buffers added, register mean %.3f ns at the slow corner." \

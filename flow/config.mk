@@ -56,9 +56,13 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 
-# Placement
+# Placement. Registers behind a macro that global placement leaves beyond the reach
+# are pulled back to 240 um from its pins.
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_registers.tcl
+export MACRO_REGISTER_REACH
+export MACRO_REGISTER_PULL = 240
 
 # Scan: chains 0 to 6 on clk, chain 7 on reg_clk, synchronizers kept in stage order
 export SCAN_CLOCKS = clk clk clk clk clk clk clk reg_clk
@@ -66,30 +70,34 @@ export SCAN_BALANCE_PCT = 5
 export SCAN_SYNC_PATTERN = *.stages?*?*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 
-# Routing layers
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-
 # Clock tree. IHP's fanout limit of 8 binds the leaves too. The tree builder finds its own
-# buffer spacing; a CTS_BUF_DISTANCE of 150 um stretched the tree to 37 levels.
+# buffer spacing: a CTS_BUF_DISTANCE of 150 um stretched the core tree to 37 levels.
 export CTS_CLUSTER_SIZE = 8
+export CORE_CLOCK = clk
+
+# After the tree: macro clock lead, port budgets on the tree, then repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export LAYOUT_SDC = $(FLOW_SDC)
-export CORE_CLOCK = clk
 export MACRO_CLOCK_PINS = A_CLK A_BIST_CLK
-export MACRO_CLOCK_LEAD = 0.4
-export MACRO_CLOCK_LEAD_MARGIN = 0.05
+export MACRO_CLOCK_LEAD_MAX = 0.35
+export MACRO_CLOCK_LEAD_LIMIT = 0.4
 export MACRO_CLOCK_BUFFER = sg13g2_buf_2
-export MACRO_CLOCK_MAX_BUFFERS = 6
+export MACRO_CLOCK_MAX_STEPS = 6
 
-# Repair at both corners; the SRAM inputs need the hold margin
-export HOLD_SLACK_MARGIN = 0.1
+# Setup and hold are repaired at both corners. The hold margin covers the SRAM inputs,
+# whose slack came out 0.1 ns lower once the routes were extracted.
+export HOLD_SLACK_MARGIN = 0.15
 
-# Global routing. Antennas are repaired in the hook, with a margin below the ratios.
+# Global routing, with antennas repaired in the hook and a margin below the ratios
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export ANTENNA_RATIO_MARGIN = 30
 
-# Fill cells only: the decap cells break Metal1 spacing (M1.b)
+# Fill cells only, since the decap cells break Metal1 spacing (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final extraction with the kit's own rules, as sign-off extracts
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -1,4 +1,4 @@
-# Layout through global placement on the ORFS make flow
+# Layout on the ORFS make flow: floorplan to GDS, the clock skew check and the hand-off views
 
 FLOW_BUILD := $(abspath build/flow)
 FLOW_PLAN_DIR := $(FLOW_BUILD)/plan
@@ -10,47 +10,241 @@ FLOW_THREADS := 8
 FLOW_PYTHON ?= python3
 PLACED_DEF := $(FLOW_BUILD)/placed/$(TOP).def
 LAYOUT_PICTURE := $(FLOW_BUILD)/placed/layout.png
-SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF_DIR := $(SRAM_DIR)/lef
 SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-FLOW_HOOKS := $(addprefix flow/,make_tracks.tcl fastroute.tcl footprint.tcl scan_swap.tcl macros.tcl \
-  rows.tcl pdn.tcl supply_taps.tcl scan_stitch.tcl)
 
-CELL_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PLATFORM_HOME := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LEF_DIR := $(PLATFORM_HOME)/lef
 CHECK_FLOORPLAN_ARGS = --config flow/config.mk --lef-dir $(SRAM_LEF_DIR) \
   --tech-lef $(CELL_LEF_DIR)/sg13g2_tech.lef --cell-lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef
+LAYOUT_LEFS := $(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(macro).lef)
 
-# The netlist and SDC come from synthesis, so the flow's own synthesis targets are held old.
+.PHONY: floorplan place cts grt route layout flow-ci flow-selftest layout-picture clean-flow FORCE
+FORCE:
+
+# Content mirror. The ORFS stages and our own stage checks go by file times, so the
+# flow reads copies that change only when their content does. A fresh checkout or a
+# new synthesis run with the same result then rebuilds nothing.
+FLOW_MIRROR := $(FLOW_BUILD)/mirror
+FLOW_FILES := config.mk floorplan.py make_tracks.tcl fastroute.tcl footprint.tcl scan_swap.tcl \
+  macros.tcl rows.tcl pdn.tcl supply_taps.tcl scan_stitch.tcl macro_registers.tcl clock_tree.tcl \
+  antennas.tcl
+FLOOR_FILES := $(filter-out scan_stitch.tcl macro_registers.tcl clock_tree.tcl antennas.tcl,$(FLOW_FILES))
+
+$(FLOW_MIRROR)/%: flow/% FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_MIRROR)/netlist.v: $(FLOW_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_MIRROR)/constraints.sdc: $(FLOW_SDC) FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_MIRROR)/constraints/%: constraints/% FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# The flow's own makefile is not safe for parallel jobs, so it runs serially and its
+# tools take the threads.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
-  FLOW_PLAN_DIR=$(FLOW_PLAN_DIR) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(FLOW_MIRROR)/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_PLAN_DIR=$(FLOW_PLAN_DIR) FLOW_SDC=$(FLOW_MIRROR)/constraints.sdc \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) -j 1 \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts grt flow-ci flow-selftest layout-picture clean-flow
+$(FLOW_PLAN_DIR)/plan.tcl: $(FLOW_MIRROR)/floorplan.py $(FLOW_MIRROR)/config.mk
+	$(FLOW_PYTHON) $(FLOW_MIRROR)/floorplan.py --config $(FLOW_MIRROR)/config.mk \
+	  --lef-dir $(SRAM_LEF_DIR) --out $(FLOW_PLAN_DIR)
 
-$(FLOW_PLAN_DIR)/plan.tcl: flow/floorplan.py flow/config.mk
-	$(FLOW_PYTHON) flow/floorplan.py --config flow/config.mk --lef-dir $(SRAM_LEF_DIR) --out $(FLOW_PLAN_DIR)
-
-# A new netlist, plan or flow script starts the layout afresh.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_PLAN_DIR)/plan.tcl $(FLOW_HOOKS)
+# A new netlist, constraint set, plan, setting or floorplan script starts the layout afresh.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_MIRROR)/netlist.v $(FLOW_MIRROR)/constraints.sdc \
+    $(FLOW_PLAN_DIR)/plan.tcl $(addprefix $(FLOW_MIRROR)/,$(FLOOR_FILES))
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(FLOW_RESULTS)
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_MIRROR)/constraints.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_MIRROR)/netlist.v $@
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
-	$(ORFS_MAKE) floorplan
+# The flow does not follow its hooks, so a stage whose hook changed loses its result here
+# and the flow redoes it with every stage after it.
+STAGE_HOOKS := scan_stitch.tcl:3_1_place_gp_skip_io macro_registers.tcl:3_3_place_gp clock_tree.tcl:4_1_cts \
+  antennas.tcl:5_1_grt
+.PHONY: flow-inputs
+flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(addprefix $(FLOW_MIRROR)/,$(FLOW_FILES))
+	@for entry in $(STAGE_HOOKS); do \
+	  hook=$(FLOW_MIRROR)/$${entry%%:*}; result=$(FLOW_RESULTS)/$${entry##*:}.odb; \
+	  if [ -f $$result ] && [ $$hook -nt $$result ]; then echo "$${entry%%:*} changed: redo from $${entry##*:}"; rm -f $$result; fi; \
+	done
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
-	$(ORFS_MAKE) place
+floorplan place cts grt route: flow-inputs
+	$(ORFS_MAKE) $@
 
-cts: $(FLOW_RESULTS)/1_2_yosys.v
-	$(ORFS_MAKE) cts
+# Final layout: DEF, GDS and netlist, copied only when their content changes, so that
+# the checks and views behind them rebuild only then
+FLOW_FINAL := $(FLOW_BUILD)/final
+FINAL_DEF := $(FLOW_FINAL)/$(TOP).def
+FINAL_GDS := $(FLOW_FINAL)/$(TOP).gds
+FINAL_NETLIST := $(FLOW_FINAL)/$(TOP).v
 
-grt: $(FLOW_RESULTS)/1_2_yosys.v
-	$(ORFS_MAKE) grt
+# The flow merges the GDS on every call of its finish target, so the merge is asked for
+# only when the final DEF is newer than the GDS.
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/savory_edc/base
+.PHONY: flow-finish
+flow-finish: flow-inputs
+	$(ORFS_MAKE) $(FLOW_LOGS)/6_report.log
+	@if [ ! -f $(FLOW_RESULTS)/6_final.gds ] || [ $(FLOW_RESULTS)/6_final.def -nt $(FLOW_RESULTS)/6_final.gds ]; then \
+	  $(ORFS_MAKE) gds; fi
+	$(ORFS_MAKE) elapsed
+
+$(FLOW_FINAL)/$(TOP).%: flow-finish
+	@mkdir -p $(@D)
+	@cmp -s $(FLOW_RESULTS)/6_final.$* $@ || cp $(FLOW_RESULTS)/6_final.$* $@
+
+# The floorplan check holds the routed layout to the plan too, wires in the notch included
+$(FLOW_FINAL)/floorplan_check.log: $(FINAL_DEF) $(FLOW_MIRROR)/check_floorplan.py $(FLOW_MIRROR)/config.mk
+	$(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) $(FINAL_DEF) > $@.tmp 2>&1 \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/savory_edc/base
+layout: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FLOW_FINAL)/floorplan_check.log
+	@echo "router violations: $$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt)"
+	@grep 'ANT-000[12]' $(FLOW_LOGS)/5_2_route.log | tail -n 2
+	@tail -n 1 $(FLOW_FINAL)/floorplan_check.log
+	@ls -l $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+# Corners: liberty files and the capacitance factor on the kit's extraction rules
+LAYOUT_CORNERS := slow typ fast
+CORNER_CELLS_slow := slow_1p08V_125C
+CORNER_CELLS_typ := typ_1p20V_25C
+CORNER_CELLS_fast := fast_1p32V_m40C
+CORNER_SRAMS_slow := slow_1p08V_125C
+CORNER_SRAMS_typ := typ_1p20V_25C
+CORNER_SRAMS_fast := fast_1p32V_m55C
+CAP_FACTOR_slow := 1.12
+CAP_FACTOR_typ := 1.0
+CAP_FACTOR_fast := 0.88
+RCX_RULES_FILE := $(PLATFORM_HOME)/IHP_rcx_patterns.rules
+corner_libs = $(PLATFORM_HOME)/lib/sg13g2_stdcell_$(CORNER_CELLS_$(1)).lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(CORNER_SRAMS_$(1)).lib)
+
+# Core clock skew over every clk sink and the macros' lead, one session per corner:
+# corner, DEF, skew limit, lead limit, SPEF
+CLOCK_SKEW_LIMIT := 0.6
+MACRO_LEAD_LIMIT := 0.4
+CLOCK_SKEW_CHECK = SKEW_LEFS="$(LAYOUT_LEFS)" SKEW_LIBS="$(call corner_libs,$(1))" SKEW_DEF=$(2) \
+  SKEW_SDC=$(FLOW_MIRROR)/constraints.sdc SKEW_RCX_RULES=$(RCX_RULES_FILE) SKEW_CAP_FACTOR=$(CAP_FACTOR_$(1)) \
+  SKEW_CORNER=$(1) CORE_CLOCK=clk CLOCK_SKEW_LIMIT=$(3) MACRO_LEAD_LIMIT=$(4) SKEW_SPEF=$(5) \
+  timeout 1200 openroad -exit -no_init -threads 2 flow/check_clock_skew.tcl
+
+$(FLOW_FINAL)/clock_skew_%.log: $(FINAL_DEF) $(FLOW_MIRROR)/constraints.sdc $(FLOW_MIRROR)/check_clock_skew.tcl
+	$(call CLOCK_SKEW_CHECK,$*,$(FINAL_DEF),$(CLOCK_SKEW_LIMIT),$(MACRO_LEAD_LIMIT),$(FLOW_FINAL)/clock_skew_$*.spef) \
+	  > $@.tmp 2>&1 || { grep -E '^(FAIL|PASS)' $@.tmp; exit 1; }
+	grep -E '^(PASS|Corner|  (register|earliest|latest))' $@.tmp
+	rm -f $(FLOW_FINAL)/clock_skew_$*.spef
+	mv $@.tmp $@
+
+.PHONY: clock-skew clock-skew-selftest
+clock-skew: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/clock_skew_$(corner).log)
+
+# The skew check must fail on a skew limit of 0.01 ns, on a lead limit of 0.05 ns, and on
+# a layout with one register's clock detoured through six buffers
+SKEW_DAMAGED := $(FLOW_BUILD)/skew_damaged
+clock-skew-selftest: $(FINAL_DEF)
+	rm -rf $(SKEW_DAMAGED)
+	mkdir -p $(SKEW_DAMAGED)
+	! $(call CLOCK_SKEW_CHECK,slow,$(FINAL_DEF),0.01,$(MACRO_LEAD_LIMIT),$(SKEW_DAMAGED)/limit.spef) \
+	  > $(SKEW_DAMAGED)/limit.log 2>&1
+	grep '^FAIL clock skew at slow' $(SKEW_DAMAGED)/limit.log
+	@echo "ok   clock skew check fails on a skew limit of 0.01 ns"
+	! $(call CLOCK_SKEW_CHECK,slow,$(FINAL_DEF),$(CLOCK_SKEW_LIMIT),0.05,$(SKEW_DAMAGED)/lead.spef) \
+	  > $(SKEW_DAMAGED)/lead.log 2>&1
+	grep '^FAIL macro clock lead at slow' $(SKEW_DAMAGED)/lead.log
+	@echo "ok   clock skew check fails on a lead limit of 0.05 ns"
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) DAMAGED_DEF=$(SKEW_DAMAGED)/detour.def \
+	  timeout 600 openroad -exit -no_init flow/test_clock_skew.tcl > $(SKEW_DAMAGED)/damage.log 2>&1
+	! $(call CLOCK_SKEW_CHECK,slow,$(SKEW_DAMAGED)/detour.def,$(CLOCK_SKEW_LIMIT),$(MACRO_LEAD_LIMIT),$(SKEW_DAMAGED)/detour.spef) \
+	  > $(SKEW_DAMAGED)/detour.log 2>&1
+	grep '^FAIL clock skew at slow' $(SKEW_DAMAGED)/detour.log
+	@echo "ok   clock skew check fails on a detoured register clock"
+
+# Extraction, parasitics and slack at each corner from the final DEF, with the
+# constraints of each mode as sign-off reads them
+HANDOFF := build/handoff
+HANDOFF_SDC := $(HANDOFF)/$(TOP).sdc
+SHIFT_SDC := $(FLOW_FINAL)/shift.sdc
+
+# Each mode's file with the common constraints inlined: mode file, output
+INLINE_SDC = echo "\# Generated by make from $(1), with constraints/common.sdc inlined" > $(2) && \
+  sed -e '/^source \[file join \[file dirname \[info script\]\] common.sdc\]$$/{r $(FLOW_MIRROR)/constraints/common.sdc' -e 'd}' \
+    $(FLOW_MIRROR)/$(1) >> $(2) && grep -q '^create_clock' $(2) && ! grep -n 'info script' $(2)
+
+$(HANDOFF_SDC): $(FLOW_MIRROR)/constraints/func.sdc $(FLOW_MIRROR)/constraints/common.sdc
+	mkdir -p $(@D)
+	$(call INLINE_SDC,constraints/func.sdc,$@)
+
+$(SHIFT_SDC): $(FLOW_MIRROR)/constraints/shift.sdc $(FLOW_MIRROR)/constraints/common.sdc
+	mkdir -p $(@D)
+	$(call INLINE_SDC,constraints/shift.sdc,$@)
+
+TIMING_SESSION = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(1))" LAYOUT_DEF=$(FINAL_DEF) \
+  CORNER=$(1) MODE=$(2) TIMING_REPORT=$(FLOW_FINAL)/timing_$(2)_$(1).rpt \
+  timeout 1800 openroad -exit -no_init -threads 2 flow/report_timing.tcl > $(FLOW_FINAL)/timing_$(2)_$(1).log 2>&1 \
+  || { tail -n 20 $(FLOW_FINAL)/timing_$(2)_$(1).log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.spef $(FLOW_FINAL)/timing_func_%.rpt: $(FINAL_DEF) $(HANDOFF_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	mkdir -p $(HANDOFF) $(FLOW_FINAL)
+	LAYOUT_SDC=$(HANDOFF_SDC) RCX_RULES=$(RCX_RULES_FILE) CAP_FACTOR=$(CAP_FACTOR_$*) \
+	  SPEF_OUT=$(HANDOFF)/$(TOP)_$*.spef $(call TIMING_SESSION,$*,func)
+	grep -A7 '^Corner' $(FLOW_FINAL)/timing_func_$*.rpt
+
+$(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	LAYOUT_SDC=$(SHIFT_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef $(call TIMING_SESSION,$*,shift)
+	grep -A7 '^Corner' $@
+
+.PHONY: timing
+timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
+
+# Liberty per corner, one corner per session, from the constraints without the ports'
+# driving cells, which the model would otherwise count into every arc
+HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
+$(HANDOFF_MODEL_SDC): $(HANDOFF_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(FLOW_MIRROR)/timing_model.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef MODEL_OUT=$@ CORNER=$* DESIGN=$(TOP) \
+	  timeout 1800 openroad -exit -no_init -threads 2 flow/timing_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
+	grep -q 'cell *( *"\?$(TOP)"\? *)' $@
+
+# Block LEF: the abstract's pins, and obstructions over the L alone
+$(HANDOFF)/$(TOP).lef: $(FINAL_DEF) $(FLOW_MIRROR)/abstract.tcl $(FLOW_MIRROR)/block_lef.py
+	mkdir -p $(HANDOFF)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) ABSTRACT_OUT=$(FLOW_FINAL)/abstract.lef \
+	  timeout 1200 openroad -exit -no_init flow/abstract.tcl > $(FLOW_FINAL)/abstract.log 2>&1 \
+	  || { tail -n 20 $(FLOW_FINAL)/abstract.log; exit 1; }
+	$(FLOW_PYTHON) flow/block_lef.py --abstract $(FLOW_FINAL)/abstract.lef --def $(FINAL_DEF) \
+	  --tech-lef $(CELL_LEF_DIR)/sg13g2_tech.lef --out $@
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FINAL_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SDC) \
+  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+	@ls -l $(HANDOFF)
 
 # Placed checks, the placed DEF and the slow corner's timing, then the floorplan targets
 flow-ci: place
@@ -84,11 +278,20 @@ flow-selftest:
 	    || { echo "MISS placed checks: no $$miss failure on the damaged design"; exit 1; }; \
 	done
 
-# Picture of the placed design, drawn by the open tool from the DEF
-layout-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
-	  FLOW_LEFS="$(CELL_LEF_DIR)/sg13g2_tech.lef $(CELL_LEF_DIR)/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(macro).lef)" \
-	  timeout 600 openroad -gui -no_init -no_splash flow/picture.tcl
+# Pictures drawn by the open tool from a DEF: the placed design, and the routed one
+# for the documents with the supply nets hidden and the macros named
+PICTURE = QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(1) LAYOUT_PICTURE=$(2) \
+  PICTURE_LABELS="$(3)" timeout 600 openroad -gui -no_init -no_splash flow/picture.tcl
 
+layout-picture: $(PLACED_DEF)
+	$(call PICTURE,$(PLACED_DEF),$(LAYOUT_PICTURE),)
+
+doc/layout.png: $(FINAL_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.py
+	$(call PICTURE,$(FINAL_DEF),$(FLOW_FINAL)/layout.png,macros)
+	$(FLOW_PYTHON) flow/png_note.py $(FLOW_FINAL)/layout.png $@ \
+	  "Generated by make doc/layout.png from the routed DEF, drawn by flow/picture.tcl"
+
+# Run records in build/flow/records stay
 clean-flow:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
+	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF)

@@ -6,12 +6,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Notch: no cell, wire or pin in the northeast quarter
+# Notch: no cell, wire or pin in the northeast quarter. The routing obstructions stand
+# one spacing back from the notch face, since the router takes a pin that touches an
+# obstruction for a short. The gap is too narrow for a wire. The polygon floorplan's
+# own obstructions over the notch reach the face, so those on routing layers go.
 lassign $::plan_notch notch_x1 notch_y1 notch_x2 notch_y2
+set notch_box [lmap value $::plan_notch { expr { round($value * $dbu) }}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getType] == "ROUTING" &&
+       [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] == $notch_box } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [$tech getLayers] {
   if { [$layer getType] == "ROUTING" } {
     odb::dbObstruction_create $block $layer \
-      [expr { round($notch_x1 * $dbu) }] [expr { round($notch_y1 * $dbu) }] \
+      [expr { round($notch_x1 * $dbu) }] [expr { round($notch_y1 * $dbu) + [$layer getSpacing] }] \
       [expr { round($notch_x2 * $dbu) }] [expr { round($notch_y2 * $dbu) }]
   }
 }

@@ -215,9 +215,11 @@ while { [llength $nodes] > $fanout } {
   set parents {}
   for { set i 0 } { $i < [llength $keyed] } { incr i $fanout } {
     set group [lmap entry [lrange $keyed $i [expr { $i + $fanout - 1 }]] { lindex $entry 2 }]
-    set name "scan_en_tree_${level}_[expr { $i / $fanout }]"
-    set buffer [odb::dbInst_create $block $tree_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffers and nets get names of their own, since a SPEF reader takes a node of a
+    # net that shares its name with an instance for a pin of that instance.
+    set index "${level}_[expr { $i / $fanout }]"
+    set buffer [odb::dbInst_create $block $tree_master "scan_en_buffer_$index"]
+    set net [odb::dbNet_create $block "scan_en_tree_$index"]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
@@ -232,7 +234,7 @@ while { [llength $nodes] > $fanout } {
     set y [expr { $sum_y / [llength $group] }]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend tree_names $name
+    lappend tree_names $index
     lappend parents [list $x $y [$buffer findITerm A]]
   }
   set nodes $parents
@@ -243,9 +245,9 @@ foreach node $nodes {
   $iterm disconnect
   $iterm connect $scan_enable
 }
-foreach name $tree_names {
-  set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets $name]
+foreach index $tree_names {
+  set_dont_touch [get_cells "scan_en_buffer_$index"]
+  set_dont_touch [get_nets "scan_en_tree_$index"]
 }
 global_connect
 puts "scan_en tree: [llength $tree_names] buffers in $level levels of sg13g2_buf_4, fanout $fanout."

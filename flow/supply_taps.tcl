@@ -78,12 +78,13 @@ foreach tap $::plan_taps {
         # Straight on from the end of a TopMetal2 strap to the die edge
         set strap [nearest_strap $net $tm2 [expr { $position + $offset }]]
         set centre [expr { ([$strap yMin] + [$strap yMax]) / 2 }]
+        # The stub covers the whole pin even where the strap ends within a pin's width of the edge
         if { $edge == "west" } {
           set x1 [$die xMin]
-          set x2 [$strap xMin]
+          set x2 [expr { max([$strap xMin], $x1 + 2 * $half_tap) }]
         } else {
-          set x1 [$strap xMax]
           set x2 [$die xMax]
+          set x1 [expr { min([$strap xMax], $x2 - 2 * $half_tap) }]
         }
         set y1 [expr { $centre - $half_tap }]
         set y2 [expr { $centre + $half_tap }]

@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Die and core. The generator reads the plain (unexported) settings below.
-DIE_WIDTH = 3100
-DIE_HEIGHT = 1550
+DIE_WIDTH = 3152
+DIE_HEIGHT = 1576
 CORE_SPACE = 10
 LANE_STRIP = 280
 RESULT_CHANNEL = 140

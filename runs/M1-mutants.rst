@@ -33,7 +33,7 @@ constant index, and the unit's netlist then passed.
      - 18 of 20
 
 Each survivor got a test where one could see it. A swapped leg order in the
-lanes' vectoring changed the last bit only at (|n|, o) = (26, 27) and
+lanes' vectoring changed the last bit only at (abs(n), o) = (26, 27) and
 (364, 365) sixteenths, so the geometry run now holds a point at the first
 of these. A register acknowledge that fell before the request is caught by
 a host that keeps its request up for a few cycles. An inverted reset bypass

@@ -6,7 +6,8 @@ it, and who worked concrete cases through it. Each row below is a fault that
 they showed, with its failing case, the fix that went into the
 specification, and the test or run that must show the fix. Rows R-11 to R-16
 come from a second reading of the plan. The "Status" column says what has
-been run so far, and a row stays open until its test or run has passed.
+been run so far (run names as in the run table), and a row stays open until
+its test or run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ been run so far, and a row stays open until its test or run has passed.
        density or less.
      - Floorplan check on the placed design (column fit, region density),
        placement run with no overflow.
-     - open
+     - closed: the floorplan check passes on the placed and routed layout (column fit, halos, register reach), no overflow (L6, L7)
    * - R-2
      - Hold into the SRAMs is worst at the slow corner (address 0.89 ns,
        data 1.03 ns). A register beside a data pin (0.35 ns clock to output,
@@ -43,7 +44,7 @@ been run so far, and a row stays open until its test or run has passed.
        first.
      - Hold slack at all three corners in the routed sign-off run, and the
        cell count at synthesis and after hold repair.
-     - open
+     - closed: hold +0.229, +0.154 and +0.076 ns at slow, typical and fast (F2); 650 hold buffers
    * - R-3
      - The point-to-lane chain took six cycles under the rule that every
        macro output is registered before use.
@@ -54,7 +55,7 @@ been run so far, and a row stays open until its test or run has passed.
        the slow corner.
      - RTL assertion on the four-edge latency in every bench run, and the
        slow-corner report of the queue-to-directory path.
-     - open
+     - closed: the assertion holds in all twelve runs; the path has +0.94 ns at the slow corner on the routed layout (L7)
    * - R-4
      - Only 128 bins can hold 16 candidates. A bin starting at row 510 with
        16 candidates read rows 510, 511, 0 and 1, and a bin with no
@@ -66,7 +67,7 @@ been run so far, and a row stays open until its test or run has passed.
        segment" record.
      - Testbench run ``capacity`` (rows 508 to 511, an overflowing bin, an
        empty bin).
-     - open
+     - closed: ``capacity`` passes (F2)
    * - R-5
      - With a global start, 27 bits were left for direction and length. A
        segment from (0, 0) to (1000, 7) rounded its direction to 1/128 and
@@ -78,7 +79,7 @@ been run so far, and a row stays open until its test or run has passed.
        normal error is at most 1/16 pixel over 181 pixels.
      - Reference-model check of the budget, and the long-segment case of
        testbench run ``geometry``.
-     - open
+     - closed: model check and ``geometry`` pass (F2)
    * - R-6
      - A full-width horizontal edge gives a point in every pixel. With the
        swap-when-empty rule of the ping-pong pair, pixels stalled for about
@@ -89,7 +90,7 @@ been run so far, and a row stays open until its test or run has passed.
        candidates after an empty queue).
      - Testbench run ``burst`` (stall figure against the envelope) and the
        sustained workload with no stall.
-     - open
+     - closed: ``burst`` stalls 4,214 cycles against 4,212 predicted, the sustained workload none (F2)
    * - R-7
      - Adding the overrun to the normal distance overstated a corner. Point
        (103, 103) against segments meeting at (100, 100) got a key of 6
@@ -99,7 +100,7 @@ been run so far, and a row stays open until its test or run has passed.
      - Beyond an end the distance is the length of (n, o) (see R-13).
      - Reference-model check, and the corner case of testbench run
        ``geometry``.
-     - open
+     - closed: model check and ``geometry`` pass (F2)
    * - R-8
      - A core reset with an acknowledge already in the register-clock
        synchronizer let ``reg_ack`` rise during the reset, so a write was
@@ -115,7 +116,7 @@ been run so far, and a row stays open until its test or run has passed.
        core had finished can still be acknowledged. No synchronized flag
        can close it, and the access was performed before the reset.
      - Testbench runs ``core_reset`` and ``reg_reset``.
-     - open
+     - closed, with the stated window: ``core_reset`` and ``reg_reset`` pass (F2)
    * - R-9
      - The cell ceiling of 64,000 lets up to 96,000 logic cells pass the
        size check against a planned 32,000.
@@ -124,7 +125,7 @@ been run so far, and a row stays open until its test or run has passed.
        ceiling is twice the estimate. The planned size is held by the count
        at the first synthesis, the choice of LANES and the 52% outline.
      - Cell count at the first synthesis, in the run table.
-     - open
+     - not adopted: 35,157 cells at the first synthesis (S1)
    * - R-10
      - The sustained workload could not be judged by the same limits, which
        name the virus and a 1.6% drop.
@@ -132,7 +133,7 @@ been run so far, and a row stays open until its test or run has passed.
      - A second configuration, ``savory_edc_sustained``, with its own limits
        (the workload run and 2%).
      - Sign-off of that configuration on the routed layout.
-     - open
+     - closed: the sustained configuration passes bench, power, IR drop and goals, 0.42% (F2s)
    * - R-11
      - An overlong trace end gave the wrong sign. Edge A from (20.1875, 0)
        to (0, 0) and edge B from (0, 0) to (0, -20), point (-3, -1/16): with
@@ -144,7 +145,7 @@ been run so far, and a row stays open until its test or run has passed.
        true end. The key's low bit is 1 beyond an end, so at equal distance
        a segment that covers the point wins.
      - Trace-end case of testbench run ``geometry``.
-     - open
+     - closed: ``geometry`` passes (F2)
    * - R-12
      - Each reset cleared handshake flops of the other, running domain
        asynchronously, so a control write could load in part or go
@@ -155,7 +156,7 @@ been run so far, and a row stays open until its test or run has passed.
        four cycles of the slower clock, so the other side always sees it.
      - Testbench runs ``core_reset`` and ``reg_reset``, and the crossing
        check of sign-off.
-     - open
+     - closed: ``core_reset``, ``reg_reset`` and the crossing check pass (F2)
    * - R-13
      - The approximate end distance picked a farther segment. A point
        beyond A's end with n = 8 and o = 3 (true 8.54) got a key of 9.125,
@@ -165,7 +166,7 @@ been run so far, and a row stays open until its test or run has passed.
        steps, within 1/16 pixel.
      - Reference-model check against floating point, and the end-distance
        case of testbench run ``geometry``.
-     - open
+     - closed: model check (worst 0.066 pixel) and ``geometry`` pass (F2)
    * - R-14
      - With each segment listed by its own tolerance, a narrow segment at
        x = 61 (2-pixel band) was left out of the bin at x = 64 while a wide
@@ -176,7 +177,7 @@ been run so far, and a row stays open until its test or run has passed.
        band in the load. The loader refuses a load with a wider band
        (ERROR.BAND).
      - Band and narrow-segment cases of testbench run ``geometry``.
-     - open
+     - closed: ``geometry`` passes (F2)
    * - R-15
      - A core reset during inspection can corrupt the SRAMs, whose inputs
        change inside their hold window, and the host would resume without
@@ -185,7 +186,7 @@ been run so far, and a row stays open until its test or run has passed.
      - A core reset clears LOADED, and inspection is refused until a new
        load has completed.
      - Testbench run ``core_reset``.
-     - open
+     - closed: ``core_reset`` passes (F2)
    * - R-16
      - A bin missing from a new load kept its old directory entry and was
        compared with another bin's segments.
@@ -193,7 +194,7 @@ been run so far, and a row stays open until its test or run has passed.
      - Entering load mode writes a zero count into all 512 directory words
        before the first word is taken.
      - Second load of testbench run ``capacity``.
-     - open
+     - closed: ``capacity`` passes (F2)
 
 The reviewers found these parts sound: the line buffers' one read and one
 write per word every four pixels, the bin address, the macro area of

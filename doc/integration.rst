@@ -9,7 +9,7 @@ the ports and registers, and the specification gives the function.
 Outline and pins
 ----------------
 
-The block is a 3,100 x 1,550 um rectangle with its northeast quarter
+The block is a 3,152 x 1,576 um rectangle with its northeast quarter
 notched out for the camera deserializer. The LEF's SIZE is the bounding box,
 and its obstructions cover the L only, so the deserializer can be placed in
 the notch. Nothing of the block lies in the notch on any layer.
@@ -32,6 +32,14 @@ obstructs every layer over the L and the level above routes around it.
 
 Supply
 ------
+
+The grid has Metal1 rails along the rows, and 10 um TopMetal1 straps
+(vertical) and TopMetal2 straps (horizontal) over the whole L, in VDD and VSS
+pairs 24 um apart at a 78.8 um pitch. The rails reach TopMetal1 through via
+stacks of eight cut columns. Each SRAM has its own grid of 1.6 um Metal5
+stripes at a 20 um pitch across its Metal4 supply pins, joined to TopMetal1.
+The flow's grid script (``flow/pdn.tcl``) and its notes (``flow/README.rst``)
+give the details.
 
 Each rail has five TopMetal2 pins of 20 um, fed by the chip's ring: two on
 the west edge at H/4 and 3H/4, two on the south edge at W/4 and 3W/4, and one

@@ -644,7 +644,10 @@ over the L-shaped core area, and it is 52% at RTL freeze. The macros take
 236.8 x 118.8 um). With about 0.70 mm2 of cells after scan, the clock tree and
 repair, the L core is about 3.6 mm2, which for an L of three quarters of a
 2:1 rectangle gives H near 1,550 um and W near 3,100 um. The first synthesis
-replaces the cell estimate, and the outline is fixed at RTL freeze.
+replaced the cell estimate. At RTL freeze the outline was fixed at
+3,152 x 1,576 um (bounding box 4.968 mm2, L-shaped die 3.726 mm2), for which
+the routed layout fills 52.1% of the L-shaped core (cells 0.718 mm2 after
+scan, the clock tree and repair, macros 1.169 mm2, L core 3.620 mm2).
 
 Data flows from east to west. The pixel front end and the extractor sit in
 the lower-right quadrant, below the notch, with two line buffers in a row
@@ -695,3 +698,11 @@ every cycle and pixels never stall. The sustained workload is the run
 CAD data at the stated throughput. Both print their stall cycles and
 candidates per cycle over a window that starts once the line buffers have
 filled.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
+register that the first full sign-off run asked for. The outline was fixed
+at the same time (see Floorplan). A later change to the RTL needs a reason
+from a report, a review or a failing test.

@@ -63,3 +63,15 @@ ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory eqcheck-placed
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
+
+# Sign-off from a clean checkout: synthesis, layout to GDS, views, the
+# project's own checks and their self-tests, then both configurations
+.PHONY: signoff
+signoff: synth
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory timing clock-skew clock-skew-selftest handoff
+	$(MAKE) --no-print-directory checks checks-selftest
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/savory_edc -j $(THREADS)
+	$(SIGNOFF) run signoff/savory_edc_sustained.toml --only bench,power,ir,goals \
+	  --out build/signoff/savory_edc_sustained -j $(THREADS)

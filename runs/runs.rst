@@ -1,0 +1,105 @@
+Runs
+====
+
+One row per run that decided something. Each has a record in this folder
+under its name. Slacks are at the slow corner for setup and the worst
+corner for hold, in the functional mode, in ns. Area is the standard-cell
+area without fill, and utilization is over the L-shaped core with the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - S1
+     - ``d029849``
+     - synthesis (LANES 4 and 3)
+     - +0.11 (estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 35,169 cells, 0.561 mm2
+   * - P1
+     - before ``806d0b1``
+     - global placement
+     - -0.597
+     - -5.377
+     - -0.49 (no tree)
+     - 0.099 (placer)
+     - none
+     - 0.681 mm2, 52.8%
+   * - B1
+     - before ``806d0b1``
+     - RTL simulation
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 10 of 12 runs failed, then 12 passed
+   * - M1
+     - ``f3a2c03``
+     - mutation runs
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 24, 25, then 26 of 30
+   * - L1 to L5
+     - netlists of the day
+     - clock tree and routing trials
+     - see records
+     - see records
+     - see records
+     - 10,510 to 0 tracks
+     - 0
+     - see records
+   * - L6
+     - ``f3a2c03``
+     - GDS, 3,100 x 1,550 um
+     - +0.397
+     - 0
+     - +0.096
+     - 0
+     - 0 (router)
+     - 0.718 mm2, 53.8%
+   * - F1
+     - before ``f3a2c03``
+     - full sign-off, 3,100 x 1,550 um
+     - +0.420
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 0.714 mm2; 4 checks failed
+   * - L7
+     - ``f3a2c03``
+     - GDS, 3,152 x 1,576 um
+     - +0.56
+     - 0
+     - +0.088
+     - 0
+     - 0 (router)
+     - 0.718 mm2, 52.1%
+   * - F2
+     - ``f3a2c03``
+     - full sign-off, SIGNOFF PASS
+     - +0.562
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 0.718 mm2, 52.1%
+
+``signoff.csv`` holds the figures of F2, written by the sign-off command's
+``--record`` option, against which later full runs are compared.

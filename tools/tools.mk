@@ -51,6 +51,12 @@ $(EQCHECK_RESULT): $(EQCHECK_INPUTS)/netlist.v tools/eqcheck.yaml
 	  status=$$?; grep 'Verdict' eqcheck.out; exit $$status
 	touch $@
 
+# Tool-neutral names for the top Makefile
+.PHONY: equivalence equivalence-placed
+equivalence: $(EQCHECK_RESULT)
+equivalence-placed: eqcheck-placed
+TOOL_BUILD_DIRS = $(EQCHECK_DIR) $(EQCHECK_FAULT_DIR) $(PLACED_EQCHECK_DIR)
+
 # The same job on a netlist with one extractor gate swapped must not pass,
 # and must name that gate. Without a reset in the job a real difference can
 # end as exit 2 (no answer) rather than 1, so both count when the gate is named.

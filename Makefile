@@ -17,7 +17,7 @@ SLOW_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEF_FILES := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: all synth eqcheck clean
+.PHONY: all synth equivalence clean
 .DELETE_ON_ERROR:
 all: synth
 
@@ -39,10 +39,8 @@ $(SYNTH_SDC): $(SDC_FILES)
 	     BEGIN { inline(ARGV[1]) }' $(FLOW_SDC_SOURCE) >> $@
 	! grep -n 'info script' $@
 
-eqcheck: $(EQCHECK_RESULT)
-
 clean:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(EQCHECK_FAULT_DIR)
+	rm -rf $(SYNTH_DIR) $(TOOL_BUILD_DIRS)
 
 # Continuous integration: model and data, function, synthesis, placement,
 # equivalence of the placed netlist, early sign-off and the floorplan targets
@@ -61,7 +59,7 @@ ci-function:
 
 ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory eqcheck-placed
+	$(MAKE) --no-print-directory equivalence-placed
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
 
 # Sign-off from a clean checkout: synthesis, layout to GDS, views, the

@@ -84,5 +84,8 @@ and ``doc/ir_virus_vss.png``, written by ``flow/ir_map.py`` from the run's
 voltage tables, with full red at 19.2 mV.
 
 Not checked by this run: the kit's extra DRC rules and its density rules,
-the stricter antenna deck of the closing notes, glitch power (the activity
-comes from a simulation without delays), and current density.
+glitch power (the activity comes from a simulation without delays), and
+current density. The stricter antenna deck of the sign-off command's
+closing notes (the kit's antenna deck with diodes counted only where they
+are large enough) was run by hand on this run's GDS in KLayout, in 31
+minutes, and reported no marker.

@@ -295,3 +295,4 @@ doc/layout.png: $(FINAL_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.
 clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
 	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF)
+-include flow/ir.mk

@@ -112,8 +112,10 @@ def transform(rect, orient, origin):
     return (min(xs), min(ys), max(xs), max(ys))
 
 
-def wire_boxes(tokens):
-    """Layer and box of each path segment and via of a routing statement."""
+def wire_boxes(tokens, special=False):
+    """Layer and box of each path segment and via of a routing statement. A regular wire
+    runs half its width past each end point, and a special wire ends flush with it, as the
+    layout's writer and the GDS stream read them."""
     boxes = []
     text = " ".join(tokens)
     for chunk in re.split(r"\+ ROUTED |\+ FIXED |\+ COVER |\+ SHIELD \S+ | NEW ", text)[1:]:
@@ -132,8 +134,10 @@ def wire_boxes(tokens):
         if len(coords) == 1:
             boxes.append((layer, (coords[0][0], coords[0][1], coords[0][0], coords[0][1])))
         for (x1, y1), (x2, y2) in zip(coords, coords[1:]):
-            boxes.append((layer, (min(x1, x2) - half, min(y1, y2) - half,
-                                  max(x1, x2) + half, max(y1, y2) + half)))
+            along_x = 0 if special and y1 == y2 else half
+            along_y = 0 if special and x1 == x2 else half
+            boxes.append((layer, (min(x1, x2) - along_x, min(y1, y2) - along_y,
+                                  max(x1, x2) + along_x, max(y1, y2) + along_y)))
     return boxes
 
 
@@ -189,7 +193,7 @@ def read_def(path, site):
 
     design["special"] = {}
     for item in statements(text, "SPECIALNETS"):
-        design["special"][item[1]] = wire_boxes(item)
+        design["special"][item[1]] = wire_boxes(item, special=True)
 
     design["nets"] = {}
     design["net_wires"] = {}

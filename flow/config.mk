@@ -35,7 +35,9 @@ EDGE_QUEUE_GAP = 160
 PIN_LAYERS = Metal2 Metal3
 SUPPLY_TAP_WIDTH = 20
 SUPPLY_TAP_GAP = 4
-SUPPLY_STRAP_WIDTH = 10
+# TopMetal1 and TopMetal2 carry no signal, so the straps are as wide as a pair of taps
+# allows with 6 um between VDD and VSS. At 10 um most of the drop lay in TopMetal2.
+SUPPLY_STRAP_WIDTH = 18
 SUPPLY_STRAP_PITCH = 75
 UTILIZATION_TARGET = 52
 UTILIZATION_MAX = 55

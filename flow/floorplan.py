@@ -18,6 +18,7 @@ DBU = 1000
 SITE_WIDTH = 480
 ROW_HEIGHT = 3780
 MANUFACTURING_GRID = 5
+TOP_METAL1_SPACING = 1640
 
 # Macro roles: instance pattern and kit master
 MACRO_ROLES = {
@@ -223,6 +224,14 @@ def build_plan(settings, lef_dir):
         vdd_centre = span // 2 - pair // 2
         grid[layer] = {"pitch": pitch, "offset": (vdd_centre - origin) % pitch}
 
+    # West edge pair on TopMetal1, flush with the core's edge. The west taps' stubs then end
+    # on it, and it shares their current out to every TopMetal2 strap along the edge.
+    edge_vdd = snap_up(strap_width // 2, MANUFACTURING_GRID)
+    first_vdd = grid["TopMetal1"]["offset"]
+    if edge_vdd + pair + strap_width // 2 + TOP_METAL1_SPACING > first_vdd - strap_width // 2:
+        raise PlanError("the west edge straps on TopMetal1 do not fit before the first pair")
+    grid["edge_offset"] = edge_vdd
+
     return {
         "die": die,
         "core": core,
@@ -282,6 +291,7 @@ def write_tcl(plan, path):
     for layer in ("TopMetal1", "TopMetal2"):
         lines.append(f"set ::plan_strap_pitch({layer}) {grid[layer]['pitch'] / DBU:g}")
         lines.append(f"set ::plan_strap_offset({layer}) {grid[layer]['offset'] / DBU:g}")
+    lines.append(f"set ::plan_edge_strap_offset {grid['edge_offset'] / DBU:g}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

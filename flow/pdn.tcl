@@ -20,9 +20,17 @@ foreach layer {TopMetal1 TopMetal2} {
     -spacing $::plan_strap_spacing -pitch $::plan_strap_pitch($layer) \
     -offset $::plan_strap_offset($layer) -starts_with POWER
 }
-# Via stacks of eight columns from the rails leave most Metal2 to Metal5 tracks under the
-# straps free. Four columns doubled the drop next to the clock gates before the tree is built.
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 8
+
+# West edge pair. The west taps' stubs end on it, so their current spreads along the edge
+# into every TopMetal2 strap instead of running 60 um down one stub to the first pair.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::plan_strap_width \
+  -spacing $::plan_strap_spacing -pitch $::plan_strap_pitch(TopMetal1) \
+  -offset $::plan_edge_strap_offset -number_of_straps 1 -starts_with POWER
+
+# Via stacks of ten columns from the rails leave most Metal2 to Metal5 tracks under the
+# straps free. Four columns doubled the drop next to the clock gates before the tree is
+# built, and twelve left global routing one Metal2 track short beside bank 3.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid. The macros' supply pins run upright on Metal4, so Metal5 crosses them.

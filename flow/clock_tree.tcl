@@ -120,6 +120,22 @@ log_cmd read_sdc $::env(LAYOUT_SDC)
 log_cmd estimate_parasitics -placement
 
 repair_timing_helper
+
+# Clock buffers and gates keep two sites clear on each side. They switch every cycle and draw
+# several times a register's current, so abutting ones would share a short stretch of rail.
+set clock_drivers {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver != "NULL" && [[[$driver getInst] getMaster] getType] == "CORE" } {
+    lappend clock_drivers [[$driver getInst] getName]
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+puts "Clock buffer padding: [llength $clock_drivers] cells"
+set_placement_padding -instances [get_cells $clock_drivers] -left 2 -right 2
 log_cmd detailed_placement
 check_placement -verbose
 log_cmd estimate_parasitics -placement

@@ -44,7 +44,7 @@ its test or run has passed.
        first.
      - Hold slack at all three corners in the routed sign-off run, and the
        cell count at synthesis and after hold repair.
-     - closed: hold +0.229, +0.154 and +0.076 ns at slow, typical and fast (F2); 650 hold buffers
+     - closed: hold +0.326, +0.175 and +0.088 ns at slow, typical and fast (F2); 650 hold buffers inserted on the 3,100 x 1,550 um layout (L6)
    * - R-3
      - The point-to-lane chain took six cycles under the rule that every
        macro output is registered before use.
@@ -125,7 +125,7 @@ its test or run has passed.
        ceiling is twice the estimate. The planned size is held by the count
        at the first synthesis, the choice of LANES and the 52% outline.
      - Cell count at the first synthesis, in the run table.
-     - not adopted: 35,157 cells at the first synthesis (S1)
+     - not adopted: 35,169 cells at the first synthesis (S1)
    * - R-10
      - The sustained workload could not be judged by the same limits, which
        name the virus and a 1.6% drop.

@@ -8,7 +8,7 @@ segments near each point, measures the signed normal deviation to the
 nearest one and checks it against the tolerance band of that segment's
 feature class. One 64-bit result record leaves for every edge point.
 
-It is a flat IHP SG13G2 hard macro of about 32,000 cells and 12 single-port
+It is a flat IHP SG13G2 hard macro of about 35,200 cells and 12 single-port
 SRAMs, closed at 120 MHz at the slow corner (1.08 V, 125 C). Ports and
 registers are given in the interface specification. This document gives the
 function, the data formats, the modes and the main sizes and margins.
@@ -57,12 +57,12 @@ clock ``clk``.
      - none
 
 LANES is 4. The plan sized the block at 32,000 cells (lanes 18,000,
-extractor 6,500, the rest 7,500). The first synthesis counted 35,169 cells,
-12 macros included (lanes about 20,300, extractor 5,700, the rest 9,900,
-mostly the tolerance check's record queue), so the planned size is now about
-35,200 cells before scan, the clock tree and hold repair. Three lanes would
-come nearer 32,000 (29,938 cells) but would take six cycles for a point with
-16 candidates and miss the stated throughput.
+extractor 6,500, the rest 7,500). The first synthesis (S1) counted 35,169
+cells, 12 macros included (lanes about 20,300, extractor 5,700, the rest
+9,900, mostly the tolerance check's record queue), so the planned size is
+now about 35,200 cells before scan, the clock tree and hold repair. Three
+lanes would come nearer 32,000 (29,938 cells) but would take six cycles for
+a point with 16 candidates and miss the stated throughput.
 
 Every SRAM sits inside a wrapper (``sram_512x32``,
 ``sram_256x48``, ``sram_512x64``, ``sram_256x16``), as do the clock gates
@@ -647,7 +647,7 @@ repair, the L core is about 3.6 mm2, which for an L of three quarters of a
 replaced the cell estimate. At RTL freeze the outline was fixed at
 3,152 x 1,576 um (bounding box 4.968 mm2, L-shaped die 3.726 mm2), for which
 the routed layout fills 52.1% of the L-shaped core (cells 0.718 mm2 after
-scan, the clock tree and repair, macros 1.169 mm2, L core 3.620 mm2).
+scan, the clock tree and repair, macros 1.169 mm2, L core 3.620 mm2, run L7).
 
 Data flows from east to west. The pixel front end and the extractor sit in
 the lower-right quadrant, below the notch, with two line buffers in a row
@@ -703,6 +703,6 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
-register that the first full sign-off run asked for. The outline was fixed
-at the same time (see Floorplan). A later change to the RTL needs a reason
-from a report, a review or a failing test.
+register that the first full sign-off run (F1) asked for. The outline was
+fixed at the same time (see Floorplan). A later change to the RTL needs a
+reason from a report, a review or a failing test.

@@ -47,7 +47,7 @@ macros.
      - none
      - 10 of 12 runs failed, then 12 passed
    * - M1
-     - ``f3a2c03``
+     - before ``f3a2c03``
      - mutation runs
      - none
      - none
@@ -61,7 +61,7 @@ macros.
      - see records
      - see records
      - see records
-     - 10,510 to 0 tracks
+     - not recorded
      - 0
      - see records
    * - L6
@@ -72,7 +72,7 @@ macros.
      - +0.096
      - 0
      - 0 (router)
-     - 0.718 mm2, 53.8%
+     - 0.716 mm2, 53.8%
    * - F1
      - before ``f3a2c03``
      - full sign-off, 3,100 x 1,550 um

@@ -17,7 +17,7 @@ Hold margin. With HOLD_SLACK_MARGIN = 0.1 the repair ended at +0.10 ns on its
 estimates, and the extracted routes gave 0.048 ns at the fast corner. With
 0.15 the same layout flow gave 0.059 ns, and better figures at every corner.
 Netlist 67a4cf34, macros moved up the tree in both runs (later dropped, see
-05).
+L5).
 ::
 
   HOLD_SLACK_MARGIN            0.10      0.15

@@ -33,7 +33,7 @@ the one place where a macro output feeds logic, had +0.56 ns.
      - After
    * - WNS, slow, func
      - -0.597 ns
-     - see P2
+     - +0.397 ns, routed (L6)
    * - Failing endpoints
      - 16 (march checks)
-     - see P2
+     - none, TNS 0, routed (L6)

@@ -176,8 +176,8 @@ clock-skew-selftest: $(FINAL_DEF)
 
 # Extraction, parasitics and slack at each corner from the final DEF, with the
 # constraints of each mode as sign-off reads them
-HANDOFF := build/handoff
-HANDOFF_SDC := $(HANDOFF)/$(TOP).sdc
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF)/$(TOP)_func.sdc
 SHIFT_SDC := $(FLOW_FINAL)/shift.sdc
 
 # Each mode's file with the common constraints inlined: mode file, output
@@ -241,10 +241,84 @@ $(HANDOFF)/$(TOP).v: $(FINAL_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: handoff
-handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SDC) \
+$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SDC) $(HANDOFF)/$(TOP)_shift.sdc \
   $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+
+# Power grid description by query of the final DEF: strap regions, via stacks, macro grids and
+# supply pins, as JSON and CSV
+HANDOFF_GRID := $(addprefix $(HANDOFF)/$(TOP)_,grid.json straps.csv supply_pins.csv)
+GRID_DESCRIPTION = GRID_LEFS="$(LAYOUT_LEFS)" GRID_DEF=$(1) GRID_OUT=$(2) GRID_COMMIT=$$(git rev-parse HEAD) \
+  timeout 600 openroad -python -exit flow/grid_description.py
+
+$(HANDOFF_GRID) &: $(FINAL_DEF) $(FLOW_MIRROR)/grid_description.py
+	mkdir -p $(HANDOFF) $(FLOW_FINAL)
+	$(call GRID_DESCRIPTION,$(FINAL_DEF),$(HANDOFF)) > $(FLOW_FINAL)/grid_description.log 2>&1 \
+	  || { tail -n 20 $(FLOW_FINAL)/grid_description.log; exit 1; }
+	tail -n 1 $(FLOW_FINAL)/grid_description.log
+
+# Read-back of every view, LEF and GDS in KLayout, Liberty and SPEF in OpenSTA: hand-off folder,
+# corners, work folder, report
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+READBACK = $(KLAYOUT_PYTHON) flow/handoff_readback.py check --handoff $(1) --netlist $(1)/$(TOP).v \
+  --def $(FINAL_DEF) --sdc $(1)/$(TOP)_func.sdc $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
+  --jobs 3 --work $(3) --report $(4)
+
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) $(FINAL_DEF) $(FLOW_MIRROR)/handoff_readback.py $(FLOW_MIRROR)/handoff_readback.tcl
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
+	rm -rf $(FLOW_FINAL)/readback
+	$(call READBACK,$(HANDOFF),$(LAYOUT_CORNERS),$(FLOW_FINAL)/readback,$@.tmp) > $(FLOW_FINAL)/readback.log 2>&1 \
+	  || { grep -E '^(FAIL|READBACK)' $(FLOW_FINAL)/readback.log; exit 1; }
+	grep -E '^(note|READBACK)' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: handoff handoff-package handoff-selftest integration-tables
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_GRID) $(HANDOFF)/readback.txt
 	@ls -l $(HANDOFF)
+
+# The IR maps and the manifest need the sign-off run, so they come after it. The manifest is
+# written on every call, since the commit and the state of the tree change without any file.
+IR_FILES := build/flow/ir/virus_VDD.png build/flow/ir/virus_VSS.png build/flow/ir/virus_windows.csv
+SIGNOFF_REPORT := build/signoff/savory_edc/report.json
+$(HANDOFF)/virus_%: build/flow/ir/virus_%
+	mkdir -p $(@D)
+	cp $< $@
+
+handoff-package: handoff $(patsubst build/flow/ir/%,$(HANDOFF)/%,$(IR_FILES)) $(SIGNOFF_REPORT)
+	rm -f $(HANDOFF)/MANIFEST.txt
+	$(KLAYOUT_PYTHON) flow/handoff_readback.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
+	  --out $(HANDOFF)/MANIFEST.txt
+	@head -n 3 $(HANDOFF)/MANIFEST.txt
+
+# The read-back must fail on a LEF without one pin, a GDS with a shape in the notch, a slow
+# Liberty with 8 ns of setup on one input and a slow SPEF without one loaded net. The grid
+# description must list straps added over part of the core as a region of their own.
+HANDOFF_DAMAGED := $(FLOW_BUILD)/handoff_damaged
+handoff-selftest: $(HANDOFF)/readback.txt $(HANDOFF_GRID)
+	rm -rf $(HANDOFF_DAMAGED)
+	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py damage --handoff $(HANDOFF) --def $(FINAL_DEF) \
+	  --damaged $(HANDOFF_DAMAGED)/views
+	! $(call READBACK,$(HANDOFF_DAMAGED)/views,slow,$(HANDOFF_DAMAGED)/readback,$(HANDOFF_DAMAGED)/readback.txt) \
+	  > $(HANDOFF_DAMAGED)/readback.log 2>&1
+	@for miss in "LEF pins in KLayout equal.*missing res_data\[5\]" "GDS: L outline, the notch .* holds 1 shapes" \
+	    "slow: cad inputs" "slow: SPEF annotates every loaded net"; do \
+	  grep -q "^FAIL $$miss" $(HANDOFF_DAMAGED)/readback.txt \
+	    && echo "ok   read-back fails: $$miss" \
+	    || { echo "MISS read-back does not fail: $$miss"; exit 1; }; \
+	done
+	$(call GRID_DESCRIPTION,$(HANDOFF_DAMAGED)/views/$(TOP)_extra_straps.def,$(HANDOFF_DAMAGED)/grid) \
+	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
+
+# Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
+# that the run table names
+integration-tables: $(HANDOFF)/$(TOP)_grid.json $(HANDOFF)/virus_windows.csv $(HANDOFF)/readback.txt
+	@test -n "$(RUN)" || { echo "Name the run that made the hand-off folder: make integration-tables RUN=..."; exit 1; }
+	$(FLOW_PYTHON) flow/grid_description.py --tables --grid $(HANDOFF)/$(TOP)_grid.json \
+	  --ir-windows $(HANDOFF)/virus_windows.csv --readback $(HANDOFF)/readback.txt --run "$(RUN)" --doc doc/integration.rst
 
 # Placed checks, the placed DEF and the slow corner's timing, then the floorplan targets
 flow-ci: place
@@ -294,5 +368,5 @@ doc/layout.png: $(FINAL_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.
 # Run records in build/flow/records stay
 clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
-	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF)
+	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED)
 -include flow/ir.mk

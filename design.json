@@ -49,6 +49,7 @@
   "bench": {
     "top": "savory_edc_tb",
     "files": [
+      "tb/sram_bench_pkg.sv",
       "tb/savory_edc_tb.sv"
     ],
     "inc": [],

@@ -55,6 +55,15 @@ macros.
      - none
      - none
      - 24, 25, then 26 of 30
+   * - M2
+     - ``f3a2c03``
+     - mutation runs, SRAM models
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 26 then 29 of 30, control 18 then 20 of 20
    * - L1 to L5
      - netlists of the day
      - clock tree and routing trials

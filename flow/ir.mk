@@ -1,0 +1,35 @@
+# Static IR drop report, hot spots and maps from the sign-off runs' ir and power folders
+
+IR_VIRUS_RUN ?= build/signoff/savory_edc
+IR_SUSTAINED_RUN ?= build/signoff/savory_edc_sustained
+IR_OUT ?= build/flow/ir
+IR_HOT_VDD_MV ?=
+IR_HOT_VSS_MV ?=
+IR_BEFORE ?=
+IR_AFTER ?=
+IR_COMPARE ?= $(IR_AFTER)/ir_compare.rst
+
+IR_VENV := build/venv
+IR_PYTHON := $(IR_VENV)/bin/python
+
+.PHONY: ir-report ir-compare
+
+# Plotting packages in a venv of our own; the stamp is the requirements file it was built from
+$(IR_VENV)/requirements.txt: flow/requirements.txt
+	python3 -m venv --system-site-packages $(IR_VENV)
+	$(IR_PYTHON) -m pip install --quiet --disable-pip-version-check -r flow/requirements.txt
+	cp flow/requirements.txt $@
+
+ir-report: $(IR_VENV)/requirements.txt
+	$(IR_PYTHON) flow/ir_report.py report \
+	  --virus $(IR_VIRUS_RUN) --sustained $(IR_SUSTAINED_RUN) \
+	  --virus-limits signoff/savory_edc.limits.toml \
+	  --sustained-limits signoff/savory_edc_sustained.limits.toml \
+	  --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --rtl rtl/savory_edc.sv \
+	  $(if $(IR_HOT_VDD_MV),--hot-vdd-mv $(IR_HOT_VDD_MV)) $(if $(IR_HOT_VSS_MV),--hot-vss-mv $(IR_HOT_VSS_MV)) \
+	  --out $(IR_OUT)
+
+ir-compare: $(IR_VENV)/requirements.txt
+	@test -n "$(IR_BEFORE)" -a -n "$(IR_AFTER)" || \
+	  { echo "ir-compare needs IR_BEFORE=dir and IR_AFTER=dir, two ir-report folders"; exit 1; }
+	$(IR_PYTHON) flow/ir_report.py compare --before $(IR_BEFORE) --after $(IR_AFTER) --out $(IR_COMPARE)

@@ -11,10 +11,11 @@ IR_COMPARE ?= $(IR_AFTER)/ir_compare.rst
 
 IR_VENV := build/venv
 IR_PYTHON := $(IR_VENV)/bin/python
+IR_SELFTEST := build/ir_selftest
 
-.PHONY: ir-report ir-compare
+.PHONY: ir-report ir-compare ir-report-selftest
 
-# Plotting packages in a venv of our own; the stamp is the requirements file it was built from
+# Plotting packages in a venv of our own, stamped with the requirements that built it
 $(IR_VENV)/requirements.txt: flow/requirements.txt
 	python3 -m venv --system-site-packages $(IR_VENV)
 	$(IR_PYTHON) -m pip install --quiet --disable-pip-version-check -r flow/requirements.txt
@@ -33,3 +34,8 @@ ir-compare: $(IR_VENV)/requirements.txt
 	@test -n "$(IR_BEFORE)" -a -n "$(IR_AFTER)" || \
 	  { echo "ir-compare needs IR_BEFORE=dir and IR_AFTER=dir, two ir-report folders"; exit 1; }
 	$(IR_PYTHON) flow/ir_report.py compare --before $(IR_BEFORE) --after $(IR_AFTER) --out $(IR_COMPARE)
+
+# The report must pass a small made-up layout and fail each damaged copy of its runs
+ir-report-selftest: $(IR_VENV)/requirements.txt
+	rm -rf $(IR_SELFTEST)
+	$(IR_PYTHON) flow/test_ir_report.py $(IR_SELFTEST)

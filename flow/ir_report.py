@@ -14,6 +14,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+import numpy
+
 WINDOW_UM = 50.0
 NEIGHBOUR_UM = 50.0
 HOT_SHARE = 0.8
@@ -717,7 +719,6 @@ class Grid:
         return edges, node
 
     def calibrate(self):
-        import numpy
         groups = sorted(set(FIT_GROUPS.values()))
         matrix, target = [], []
         for foot, table in self.feet.items():
@@ -755,6 +756,10 @@ class Grid:
         self.calibration["fallback_widths"] = dict(self.fallback_widths)
         self.calibration["vias_without_site"] = self.missing_sites
         self.calibration["unreached_nodes"] = len(self.adjacent) - len(self.distance)
+
+    def tap_centre(self, number):
+        _, x0, y0, x1, y1 = self.taps[number]
+        return (x0 + x1) / 2, (y0 + y1) / 2
 
     def nearest_foot(self, x, y, box):
         """The via-stack foot nearest to the pin on the cell's own rail, which runs along the
@@ -797,12 +802,9 @@ class Grid:
         total = self.distance[start]
         feeding = [number for number, (distance, _) in enumerate(trees)
                    if start in distance and distance[start] <= total * (1 + FEED_SLACK) + 1e-6]
-        centre = lambda number: ((self.taps[number][1] + self.taps[number][3]) / 2,
-                                 (self.taps[number][2] + self.taps[number][4]) / 2)
-        chosen = min(feeding, key=lambda number: math.dist(point, centre(number)))
+        chosen = min(feeding, key=lambda number: math.dist(point, self.tap_centre(number)))
         reached_top = False
-        node = start
-        edges, source = self.path(start, trees[chosen][1])
+        edges, _ = self.path(start, trees[chosen][1])
         for index in edges:
             a, b, group, _, _ = self.edges[index]
             if "TopMetal1" in (a[0], b[0]) and a[0] != b[0] and "TopMetal2" not in (a[0], b[0]):
@@ -821,8 +823,7 @@ class Grid:
                 name = "Metal5 grid over a macro on the way"
             parts[name] = parts.get(name, 0.0) + self.weight(index)
             lengths[name] += abs(a[1] - b[1]) + abs(a[2] - b[2])
-            node = a if b == node else b
-        nearest = min(range(len(self.taps)), key=lambda number: math.dist(point, centre(number)))
+        nearest = min(range(len(self.taps)), key=lambda number: math.dist(point, self.tap_centre(number)))
         model_total = sum(parts.values())
         order = ["Metal1 rail to the via stack", "macro pin to the Metal4 grid", lower, "TopMetal1 strap", "TopVia2",
                  "TopMetal2 back to the tap", "Metal5 grid over a macro on the way"]
@@ -1057,7 +1058,6 @@ def draw_map(path, run, rail, layout, lef, found, limit_mv, note):
     import matplotlib
     matplotlib.use("Agg")
     import matplotlib.pyplot as plot
-    import numpy
     from matplotlib.patches import PathPatch, Polygon, Rectangle
     from matplotlib.path import Path as Outline
 

@@ -281,13 +281,22 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_GRID) $(HANDOFF)/readback.txt
 
 # The IR maps and the manifest need the sign-off run, so they come after it. The manifest is
 # written on every call, since the commit and the state of the tree change without any file.
-IR_FILES := build/flow/ir/virus_VDD.png build/flow/ir/virus_VSS.png build/flow/ir/virus_windows.csv
+IR_REPORT_DIR := build/flow/ir
+IR_FILES := $(addprefix $(IR_REPORT_DIR)/,ir_virus_vdd.png ir_virus_vss.png virus_windows.csv)
+HANDOFF_IR := $(addprefix $(HANDOFF)/,virus_VDD.png virus_VSS.png virus_windows.csv)
 SIGNOFF_REPORT := build/signoff/savory_edc/report.json
-$(HANDOFF)/virus_%: build/flow/ir/virus_%
+
+$(IR_FILES):
+	@echo "$@ is missing: make ir-report writes it from the sign-off runs"; exit 1
+
+$(HANDOFF)/virus_VDD.png: $(IR_REPORT_DIR)/ir_virus_vdd.png
+$(HANDOFF)/virus_VSS.png: $(IR_REPORT_DIR)/ir_virus_vss.png
+$(HANDOFF)/virus_windows.csv: $(IR_REPORT_DIR)/virus_windows.csv
+$(HANDOFF_IR):
 	mkdir -p $(@D)
 	cp $< $@
 
-handoff-package: handoff $(patsubst build/flow/ir/%,$(HANDOFF)/%,$(IR_FILES)) $(SIGNOFF_REPORT)
+handoff-package: handoff $(HANDOFF_IR) $(SIGNOFF_REPORT)
 	rm -f $(HANDOFF)/MANIFEST.txt
 	$(KLAYOUT_PYTHON) flow/handoff_readback.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
 	  --out $(HANDOFF)/MANIFEST.txt

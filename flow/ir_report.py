@@ -1156,8 +1156,8 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
-def fmt(value, digits=2):
-    return "n/a" if value is None else f"{value:.{digits}f}"
+def fmt(value, digits=2, sign=""):
+    return "n/a" if value is None else f"{round(value, digits) + 0.0:{sign}.{digits}f}"
 
 
 def write_windows(path, windows, table, nets):
@@ -1444,7 +1444,7 @@ def compare(args):
                 raise InputError(f"{args.after}: no rail {net} in the {workload} run")
             for label, key in (("worst (mV)", "worst_mv"), ("mean (mV)", "mean_mv"), ("99th pct. (mV)", "p99_mv"),
                                ("hot-spot threshold (mV)", "threshold_mv")):
-                rows.append([net, label, f"{old[key]:.3f}", f"{new[key]:.3f}", f"{new[key] - old[key]:+.3f}"])
+                rows.append([net, label, f"{old[key]:.3f}", f"{new[key]:.3f}", fmt(new[key] - old[key], 3, "+")])
             rows.append([net, "hot windows", old["hot_windows"], new["hot_windows"],
                          f"{new['hot_windows'] - old['hot_windows']:+d}"])
             rows.append([net, "hot-spot clusters", len(old["clusters"]), len(new["clusters"]),
@@ -1462,7 +1462,7 @@ def compare(args):
                 now = max(inside) if inside else None
                 spots.append([cluster["name"], f"{cluster['x0_um']:.0f}, {cluster['y0_um']:.0f} to "
                               f"{cluster['x1_um']:.0f}, {cluster['y1_um']:.0f}", f"{cluster['worst_mv']:.3f}",
-                              fmt(now, 3), fmt(None if now is None else now - cluster["worst_mv"], 3)])
+                              fmt(now, 3), fmt(None if now is None else now - cluster["worst_mv"], 3, "+")])
         if spots:
             lines += ["Each hot spot of the before run, with the worst drop now found over the same extent:", ""]
             lines += rst_table(["Cluster", "Extent (um)", "Before (mV)", "After (mV)", "Change (mV)"], spots)

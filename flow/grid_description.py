@@ -2,8 +2,8 @@
 """Power grid description of the routed block, read from its DEF, for the chip's grid scripts.
 
 In OpenROAD's Python (openroad -python) with GRID_LEFS, GRID_DEF and GRID_OUT set, it queries the
-supply nets and writes the description as JSON and CSV. With --tables it renders that JSON, and
-the IR window table, as reStructuredText blocks in the integration notes.
+supply nets and writes the description as JSON and CSV. With --tables it renders that JSON, the
+IR window table and the read-back as reStructuredText blocks in the integration notes.
 
 Straps are grouped into regions: stripes of one layer, direction and width whose ends agree
 within one pitch of the crossing straps (the grid generator trims a strap at its last crossing

@@ -63,7 +63,8 @@ ci-layout: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
 
 # Sign-off from a clean checkout: synthesis, layout to GDS, views, the
-# project's own checks and their self-tests, then both configurations
+# project's own checks and their self-tests, both configurations, then the
+# IR report and maps and the hand-off package with its manifest
 .PHONY: signoff
 signoff: synth
 	$(MAKE) --no-print-directory flow-ci
@@ -73,3 +74,5 @@ signoff: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/savory_edc -j $(THREADS)
 	$(SIGNOFF) run signoff/savory_edc_sustained.toml --only bench,power,ir,goals \
 	  --out build/signoff/savory_edc_sustained -j $(THREADS)
+	$(MAKE) --no-print-directory ir-report ir-report-selftest
+	$(MAKE) --no-print-directory handoff-package handoff-selftest

@@ -47,7 +47,7 @@ macros.
      - none
      - 10 of 12 runs failed, then 12 passed
    * - M1
-     - ``f3a2c03``
+     - before ``f3a2c03``
      - mutation runs
      - none
      - none
@@ -55,13 +55,22 @@ macros.
      - none
      - none
      - 24, 25, then 26 of 30
+   * - M2
+     - ``f3a2c03``
+     - mutation runs, SRAM models
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 26 then 29 of 30, control 18 then 20 of 20
    * - L1 to L5
      - netlists of the day
      - clock tree and routing trials
      - see records
      - see records
      - see records
-     - 10,510 to 0 tracks
+     - not recorded
      - 0
      - see records
    * - L6
@@ -72,7 +81,7 @@ macros.
      - +0.096
      - 0
      - 0 (router)
-     - 0.718 mm2, 53.8%
+     - 0.716 mm2, 53.8%
    * - F1
      - before ``f3a2c03``
      - full sign-off, 3,100 x 1,550 um

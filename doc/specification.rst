@@ -670,7 +670,7 @@ register bridge below the lower strip near their south-edge pins.
 
 Macros are placed at R0 or MX only, on the manufacturing grid, with a 40 um
 halo and their pins facing the logic that they serve. Signals route on
-Metal1 to Metal5. The CAD stream, the register port, clocks, resets and test
+Metal2 to Metal5, and Metal1 carries the cells' pins and rails. The CAD stream, the register port, clocks, resets and test
 ports are on the south edge, the results on the west edge.
 
 Power
@@ -682,6 +682,33 @@ whole L. The chip's ring feeds each rail at five taps on TopMetal2, and these
 are the block's only supply pins: two on the west edge at H/4 and 3H/4, two
 on the south edge at W/4 and 3W/4, and one on the east edge at H/4, below
 the notch. Each is a 20 um TopMetal2 pin, with VDD and VSS side by side.
+
+The straps come in VDD and VSS pairs, 24 um apart centre to centre, so that
+a pair sits under every tap. TopMetal1 runs north to south and TopMetal2 east
+to west, each at a pitch of 78.8 um (W/40 and H/20), and each strap is 18 um
+wide. Neither layer carries a signal, so the width is set by the pair: 18 um
+leaves 6 um between VDD and VSS, above the 5 um that the kit recommends
+between wide TopMetal2 lines, and keeps both layers at 46% density, inside
+their 25 to 70% window. A further TopMetal1 pair runs along the west edge of
+the core, so that the two west taps' stubs end on it after 20 um and their
+current spreads along the edge into every TopMetal2 strap. At the east tap
+the TopMetal2 straps run to within 3 um of the die's edge, and each south tap
+lands on the foot of a TopMetal1 strap. The rails reach TopMetal1 through via stacks of ten
+columns at every crossing with a strap of their net. Clock buffers and clock
+gates keep two sites clear on each side, so that no two of them share a
+stretch of rail.
+
+The grid was widened from 10 um straps once the first virus map had been
+read (runs G1 to G3): most of the worst drop lay in TopMetal2 on the way back from
+the taps, because the notch takes away the northeast feed and the upper
+lane strip draws from the west and south taps alone.
+
+A hot spot is a 50 x 50 um window of the core whose worst instance drop is
+at or above a threshold. For a map on its own the threshold is 80% of that
+map's worst drop on the rail. Before and after a grid change the threshold
+is held at the earlier map's value in millivolts, and a hot spot is cleared
+when its window falls below it. ``make ir-report`` finds the windows, joins
+neighbouring ones into clusters and draws them on the maps.
 
 The limit is 2% static drop per rail (24 mV of 1.2 V, at the typical corner)
 at 1.25 times the power-virus power. Static drop is linear in the load

@@ -165,7 +165,8 @@ An access is a four-phase handshake on ``reg_clk``. The host raises
 The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
 valid for a read (0 for a write). The host then lowers ``reg_req``, and the
 block lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle
-after it sees ``reg_ack`` low. An access takes about ten ``reg_clk`` cycles.
+after it sees ``reg_ack`` low. An access takes about ten ``reg_clk`` cycles,
+and the port works at any ``reg_clk`` frequency up to 50 MHz.
 ``reg_ack`` stays low while the register side is in reset. It does not rise
 while the core is in reset, except in the first two ``reg_clk`` cycles of a
 core reset for an access that the core had already finished (see the
@@ -250,7 +251,9 @@ Counters are 32 bits and wrap. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
 4 and 5 edge queue macros 0 and 1, 6 directory, 7 .. 10 segment banks 0 .. 3,
 11 tolerance table. BIST_DONE rises when a march ends, and BIST_PASS is 1
 when no bit of BIST_FAIL is set. Both clear when BIST is entered again, and on
-a core reset.
+a core reset. A macro with one faulty cell sets its own BIST_FAIL bit and no
+other. No macro is read and written in the same cycle, in BIST or in
+operation, although the macros would allow it.
 
 ERROR bits are set by the events below and cleared by writing 1.
 

@@ -39,3 +39,23 @@ ir-compare: $(IR_VENV)/requirements.txt
 ir-report-selftest: $(IR_VENV)/requirements.txt
 	rm -rf $(IR_SELFTEST)
 	$(IR_PYTHON) flow/test_ir_report.py $(IR_SELFTEST)
+
+# Where the drop lies: the virus load on the routed layout with one group of layers at a
+# ten-thousandth of its resistance, one session per group. The figures are estimates beside
+# the sign-off run's, since they reuse its power table on the taps alone.
+IR_WHATIF_RUN ?= $(IR_VIRUS_RUN)
+IR_WHATIF_OUT ?= build/flow/ir_whatif
+IR_WHATIF_GROUPS := none top_metal top_metal2 via_stack metal1
+
+.PHONY: ir-whatif
+ir-whatif: $(FINAL_DEF) $(IR_WHATIF_RUN)/power/instances.tsv
+	rm -rf $(IR_WHATIF_OUT)
+	mkdir -p $(IR_WHATIF_OUT)
+	for group in $(IR_WHATIF_GROUPS); do \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" IR_DEF=$(FINAL_DEF) IR_POWER=$(IR_WHATIF_RUN)/power/instances.tsv \
+	    IR_SUPPLY=1.2 IR_GROUP=$$group IR_OUT=$(IR_WHATIF_OUT) \
+	    timeout 1800 openroad -exit -no_init -threads 4 flow/ir_whatif.tcl > $(IR_WHATIF_OUT)/$$group.log 2>&1 \
+	    || { tail -n 20 $(IR_WHATIF_OUT)/$$group.log; exit 1; }; \
+	done
+	$(FLOW_PYTHON) flow/ir_whatif.py --dir $(IR_WHATIF_OUT) --supply 1.2 --groups $(IR_WHATIF_GROUPS) \
+	  | tee $(IR_WHATIF_OUT)/summary.txt

@@ -37,11 +37,6 @@ def random_segment(rng, reach):
                         rng.randint(0, 724), rng.randrange(CLASSES))
 
 
-def random_bands(rng, reach):
-    return {cls: (rng.randint(0, min(255, 16 * reach)), rng.randint(0, min(255, 16 * reach)))
-            for cls in range(CLASSES)}
-
-
 def points_by_position(image, threshold):
     return [unpack_edge(record) for record in frame_points(image, threshold)]
 
@@ -59,6 +54,12 @@ def result_at(phase, point):
 
 # Power virus: every fourth pixel an edge point, every point 16 candidates
 
+# Every class has the widest band, so about nine points in ten pass. The power
+# analysis counts less clock power for a held register whose value varies, and
+# random bands put the tolerance check below the sustained workload.
+VIRUS_BAND = (255, 255)
+
+
 def virus():
     rng = random.Random(1001)
     run = CaseRun("virus", threshold=64)
@@ -68,7 +69,8 @@ def virus():
     bins = {b: [random_segment(rng, reach) for _ in range(16)] for b in bins_used}
     order = bins_used[:]
     rng.shuffle(order)
-    run.load(load_words(reach, tolerance_table(random_bands(rng, reach)), bins, order))
+    bands = {cls: VIRUS_BAND for cls in range(CLASSES)}
+    run.load(load_words(reach, tolerance_table(bands), bins, order))
     assert run.info[5] == 512 and run.info[4] == 0
 
     # columns of 4 dark and 4 bright pixels: exactly one point at every step
@@ -87,6 +89,8 @@ def virus():
         for column, step in zip(sorted(columns), steps):
             assert column in (step - 1, step), (column, step)
     assert all(count == 16 for count in phase.candidates)
+    passed = sum(result.passed for result in phase.decoded())
+    assert passed > 0.85 * len(phase.records), passed
     return run
 
 

@@ -109,6 +109,15 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%
+   * - W1
+     - ``f3a2c03``
+     - virus power with the data of ``696d511``
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 100.84 mW, tolerance check 3.100 mW (sustained 3.091)
 
 ``signoff.csv`` holds the figures of F2, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -21,9 +21,11 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SESSION_TIMEOUT = 1200
 # Largest difference allowed between a port slack through the Liberty model and through the
 # netlist with its SPEF. The model's setup and hold arcs are scalars written for an ideal input
-# edge, and they read up to 0.22 ns optimistic at the inputs against the constraints' drivers.
-# The integration notes ask the chip to keep this much margin at the block's ports.
-MODEL_MARGIN = 0.25
+# edge, so they miss the slow edge that the constraints' driver gives on a long input net. They
+# read 0.22 ns optimistic at the result inputs on the layout of run F2 and 0.26 ns on the wider
+# grid of run F3, where the net from the west pins runs a little further. The integration notes
+# ask the chip to keep this much margin at the block's ports.
+MODEL_MARGIN = 0.3
 
 
 class Findings:

@@ -5,17 +5,17 @@ savory_edc,bench_candidates_per_cycle,3.989
 savory_edc,bench_pixel_stall_cycles,0
 savory_edc,bench_window_end_ns,436881
 savory_edc,bench_window_start_ns,95528.5
-savory_edc,cell_area_um2,717758
+savory_edc,cell_area_um2,718118
 savory_edc,core_area_um2,4.86507e+06
 savory_edc,die_area_um2,4.96755e+06
 savory_edc,excepted_endpoints,5142
 savory_edc,exceptions,14
-savory_edc,hold_slack_ns,0.087625
+savory_edc,hold_slack_ns,0.092504
 savory_edc,max_delays_ns,8.333
 savory_edc,multicycles,3
 savory_edc,period_ns,8.333
-savory_edc,power_mw,100.824
-savory_edc,setup_slack_ns,0.56195
+savory_edc,power_mw,100.91
+savory_edc,setup_slack_ns,0.555794
 savory_edc,synth_cells,35262
 savory_edc,timed_endpoints,30152
-savory_edc,wire_length_um,2.30919e+06
+savory_edc,wire_length_um,2.31842e+06

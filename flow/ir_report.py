@@ -7,6 +7,7 @@ import collections
 import csv
 import hashlib
 import heapq
+import itertools
 import json
 import math
 import re
@@ -658,17 +659,19 @@ class Grid:
         at least the node's own drop, and exactly to it on a path that follows the current back
         to a tap, so the lightest path is such a path."""
         distance, previous = {}, {}
-        queue = [(0.0, node, None) for node in (sources or self.sources)]
+        # The count breaks ties between equal drops, so that nodes and edges are never compared
+        count = itertools.count()
+        queue = [(0.0, next(count), node, None) for node in (sources or self.sources)]
         heapq.heapify(queue)
         while queue:
-            drop, node, edge = heapq.heappop(queue)
+            drop, _, node, edge = heapq.heappop(queue)
             if node in distance:
                 continue
             distance[node] = drop
             previous[node] = edge
             for other, index in self.adjacent[node]:
                 if other not in distance:
-                    heapq.heappush(queue, (drop + self.weight(index), other, index))
+                    heapq.heappush(queue, (drop + self.weight(index), next(count), other, index))
         return distance, previous
 
     def tap_trees(self):

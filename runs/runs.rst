@@ -118,6 +118,42 @@ macros.
      - none
      - none
      - 100.84 mW, tolerance check 3.100 mW (sustained 3.091)
+   * - G1
+     - ``f3a2c03``
+     - routed, 18 um TopMetal straps
+     - +0.559
+     - 0
+     - +0.075
+     - not recorded
+     - 0
+     - drop estimate 4.44 / 4.48 mV
+   * - G2
+     - ``f3a2c03``
+     - routed, west edge pair, 12-column stacks, clock buffers apart
+     - +0.564
+     - 0
+     - +0.064
+     - 1 track
+     - 0
+     - drop estimate 3.39 / 3.67 mV
+   * - G3
+     - ``f3a2c03``
+     - routed, 10-column stacks
+     - +0.556
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - drop estimate 3.37 / 3.73 mV
+   * - F3
+     - ``f3a2c03``
+     - full sign-off of G3, SIGNOFF PASS
+     - +0.556
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
 
-``signoff.csv`` holds the figures of F2, written by the sign-off command's
+``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

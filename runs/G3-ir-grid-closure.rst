@@ -156,6 +156,21 @@ figures against F2, both from ``make ir-report`` and ``make ir-compare``:
      - 2,309
      - 2,318
 
+The same what-if on F3 places its smaller drop much as before::
+
+    rail  lossless      worst mV  mean mV
+    VDD   none             2.969    1.993
+    VDD   top_metal        0.550    0.121
+    VDD   top_metal2       0.667    0.252
+    VDD   via_stack        2.422    1.703
+    VSS   none             3.475    2.355
+    VSS   top_metal        0.753    0.125
+    VSS   top_metal2       0.850    0.256
+    VSS   via_stack        2.950    2.170
+
+The top metals still hold about 80% of the worst drop, now 2.4 and 2.7 mV
+instead of 5.0 and 5.4 mV, and the via stacks about 0.5 mV.
+
 Every hot spot of F2 is cleared: the worst window of each F2 cluster now
 reads 2.0 to 3.0 mV. Taken on its own, F3's map still has windows at 80%
 of its own worst (226 on VDD, 227 on VSS), since the drop remains a smooth

@@ -1,9 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of Savory-EDC is the frozen RTL (``f3a2c03``) laid out with the
-widened power grid of run G3 and signed off in run F3. It is the first
-release handed to chip integration.
+Release 1.0 of Savory-EDC is commit ``1fd6dad``: the frozen RTL
+(``f3a2c03``) laid out with the widened power grid of run G3. ``make
+signoff`` on a clean clone of that commit (run R1) rebuilt it and signed it
+off, with every figure equal to that of F3, the first sign-off of this
+grid. It is the first release handed to chip integration.
 
 Contents
 --------
@@ -26,9 +28,10 @@ Contents
 Sign-off
 --------
 
-``signoff run signoff/savory_edc.toml`` gives SIGNOFF PASS with 29 checks
-passed (run F3), and the sustained configuration passes its bench, power,
-IR drop and goals. The main figures:
+In R1, ``signoff run signoff/savory_edc.toml`` gave SIGNOFF PASS with 30
+checks passed, the record check included, and so did the same run with
+``--release``, with nothing open. The sustained configuration passed its
+bench, power, IR drop and goals. The main figures:
 
 .. list-table::
    :header-rows: 1

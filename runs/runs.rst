@@ -154,6 +154,15 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
+   * - R1
+     - ``f3a2c03``
+     - clean clone of ``1fd6dad``, make signoff and --release, SIGNOFF PASS
+     - +0.556
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

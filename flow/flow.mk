@@ -379,3 +379,20 @@ clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
 	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED)
 -include flow/ir.mk
+
+# The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border
+# run side by side, since the deck runs flat on one core. The sign-off command's own run of
+# these rules (signoff/savory_edc_extra_rules.toml) takes hours on this die.
+DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+DRC_TILES := $(FLOW_BUILD)/drc_tiles
+
+.PHONY: drc-extra drc-extra-selftest
+drc-extra: $(FINAL_GDS)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
+	rm -rf $(DRC_TILES)
+	$(KLAYOUT_PYTHON) flow/drc_tiles.py --gds $(FINAL_GDS) --top $(TOP) --deck $(DRC_DECK) \
+	  --columns 4 --rows 2 --border 20 --jobs $(FLOW_THREADS) --out $(DRC_TILES) | tee $(DRC_TILES).log
+
+drc-extra-selftest:
+	rm -rf $(DRC_TILES)_selftest
+	$(KLAYOUT_PYTHON) flow/test_drc_tiles.py $(DRC_TILES)_selftest $(DRC_DECK)

@@ -93,8 +93,9 @@ Not run or not judged
 
 - The kit's density rules were not run. The block carries no metal fill,
   which the chip adds.
-- The kit's extra DRC rules were run on their own; the result is in the
-  README.
+- The kit's extra DRC rules were run on their own, in tiles, and found no
+  marker (run D1). The sign-off command's own flat run of them did not end
+  within three hours and gave no verdict.
 - Current density in the grid and glitch power are not judged. Power comes
   from a simulation without delays, so it leaves out glitches and peaks
   within a cycle.

@@ -163,6 +163,15 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
+   * - D1
+     - ``f3a2c03``
+     - the kit's extra DRC rules on R1's GDS, in tiles
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

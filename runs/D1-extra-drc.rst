@@ -6,8 +6,8 @@ sign-off checked in R1, with the kit's full deck and its recommended rules,
 in 4 x 2 tiles with a 20 um border, eight at a time, 65 minutes. The
 sign-off command's own run of these rules (``signoff run
 signoff/savory_edc_extra_rules.toml --only drc``) runs the deck flat on one
-core. On the layout of G3 it had not ended after more than three hours, and
-the session ended it.
+core. On the layout of G3 it had not ended after three hours and 45
+minutes, and it was stopped without a verdict.
 
 Result: no marker::
 

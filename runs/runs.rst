@@ -172,6 +172,15 @@ macros.
      - none
      - 0
      - none
+   * - V1
+     - ``f3a2c03``
+     - physical netlist for LVS from the layout rebuilt at ``5e5a84d``
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 366,227 instances, equal to the GDS
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -12,20 +12,24 @@ import hashlib
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
 import klayout.db as db
 
+from handoff_sdc import plain_sdc_problems
+
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SESSION_TIMEOUT = 1200
-# Largest difference allowed between a port slack through the Liberty model and through the
-# netlist with its SPEF. The model's setup and hold arcs are scalars written for an ideal input
-# edge, so they miss the slow edge that the constraints' driver gives on a long input net. They
-# read 0.22 ns optimistic at the result inputs on the layout of run F2 and 0.26 ns on the wider
-# grid of run F3, where the net from the west pins runs a little further. The integration notes
-# ask the chip to keep this much margin at the block's ports.
-MODEL_MARGIN = 0.3
+# A port's slack under the hand-off SDC may differ from that under the project's constraints by
+# rounding alone.
+HANDOFF_TOLERANCE = 0.001
+# The model may be pessimistic at a port by any amount, but never more than this optimistic.
+MODEL_OPTIMISM = 0.020
+SIDE = {"max": "setup", "min": "hold"}
+SYSTEM_FOLDERS = ("/etc/", "/lib/", "/lib64/", "/usr/lib/", "/usr/lib64/", "/usr/share/tcltk/", "/usr/share/locale/",
+                  "/usr/share/zoneinfo/", "/proc/", "/sys/", "/dev/")
 
 
 class Findings:
@@ -245,8 +249,11 @@ def read_gds(findings, path, top, ports, outline, def_units, macros):
 
 # OpenSTA sessions
 
-def run_sta(environment, log, script):
+def run_sta(environment, log, script, trace=None):
+    """One OpenSTA session; with trace, under strace so that every file that it opens is listed."""
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script]
+    if trace:
+        command = ["strace", "-f", "-qq", "-e", "trace=open,openat,openat2", "-o", trace] + command
     try:
         result = subprocess.run(command, env=os.environ | environment, capture_output=True, text=True,
                                 timeout=SESSION_TIMEOUT)
@@ -254,24 +261,53 @@ def run_sta(environment, log, script):
         code = result.returncode
     except subprocess.TimeoutExpired:
         output, code = f"timed out after {SESSION_TIMEOUT} s\n", -1
+    except FileNotFoundError as error:
+        output, code = f"Error: {error}\n", -1
     with open(log, "w") as handle:
         handle.write(output)
     return code, output
 
 
 def parse_groups(output):
-    groups, slacks = {}, {}
+    groups = {}
     for line in output.splitlines():
         words = line.split()
         if words[:1] == ["group"]:
             groups[(words[1], words[2])] = {"clock": words[3], "budget": float(words[4]), "ports": words[5:]}
-        elif words[:1] == ["slack"] and len(words) == 7:
-            values = [None if value == "none" else float(value) for value in (words[4], words[6])]
-            slacks[(words[1], words[2])] = dict(zip(("max", "min"), values))
-    return groups, slacks
+    return groups
 
 
-def model_constraints(path, clocks, case, groups, sdc):
+def parse_ports(output):
+    """{port: {"direction", "max", "min"}} from the session's port lines; an unparsed port line is an error."""
+    ports = {}
+    for line in output.splitlines():
+        if not line.startswith("port "):
+            continue
+        words = line.split()
+        if len(words) != 7 or words[3] != "max" or words[5] != "min":
+            raise ValueError(f"unparsed port line: {line}")
+        ports[words[1]] = {"direction": words[2]} | {
+            delay: None if value == "none" else float(value) for delay, value in (("max", words[4]), ("min", words[6]))}
+    return ports
+
+
+def opened_files(trace):
+    """Files that a traced session opened for reading, less the system's own."""
+    found = set()
+    with open(trace) as handle:
+        for line in handle:
+            match = re.search(r'open(?:at2?)?\((?:AT_FDCWD|\d+), "([^"]+)", ([A-Z_|]+).*\) = (\d+)', line) \
+                or re.search(r'open\("([^"]+)", ([A-Z_|]+).*\) = (\d+)', line)
+            if not match or "O_WRONLY" in match.group(2) or "O_RDWR" in match.group(2) \
+                    or "O_DIRECTORY" in match.group(2):
+                continue
+            path = os.path.normpath(os.path.join(os.getcwd(), match.group(1)))
+            if not path.startswith(SYSTEM_FOLDERS):
+                found.add(path)
+    return found
+
+
+def model_constraints(path, clocks, case, groups, drivers):
     """The netlist session's budgets at the model's pins, from the same reference arrivals.
 
     An input arrives at the reference register's late arrival plus the budget and at its early
@@ -284,13 +320,13 @@ def model_constraints(path, clocks, case, groups, sdc):
                   f"set_clock_uncertainty -setup {clock['setup']} [get_clocks {name}]",
                   f"set_clock_uncertainty -hold {clock['hold']} [get_clocks {name}]"]
     lines.append("set_propagated_clock [all_clocks]")
-    with open(sdc) as handle:
-        lines += [line.strip() for line in handle if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
+    lines += drivers
     lines += [f"set_case_analysis {value} [get_ports {port}]" for port, value in case.items()]
-    lines.append("set model_groups {}")
+    names = []
     for (name, direction), group in groups.items():
         clock = clocks[group["clock"]]
         ports = " ".join("{" + port + "}" for port in group["ports"])
+        names += group["ports"]
         lines.append(f"set ports [get_ports [list {ports}]]")
         if direction == "input":
             lines.append(f"set_input_delay -clock {group['clock']} -max {clock['late'] + group['budget']:.5f} $ports")
@@ -298,54 +334,178 @@ def model_constraints(path, clocks, case, groups, sdc):
         else:
             lines.append(f"set_output_delay -clock {group['clock']} -max {group['budget'] - clock['early']:.5f} $ports")
             lines.append(f"set_output_delay -clock {group['clock']} -min {-clock['late']:.5f} $ports")
-        lines.append(f"lappend model_groups {name} {direction} {group['clock']} {group['budget']} $ports")
+    lines.append("set model_ports [list " + " ".join("{" + name + "}" for name in names) + "]")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-def corner_sessions(corner, args, work):
-    """Netlist and SPEF session, then the Liberty session with the budgets that it measured."""
-    base = {"READBACK_TOP": args.top, "TMPDIR": os.environ.get("TMPDIR", "/tmp"),
-            "CORNER_LIBS": " ".join(args.corner_libs[corner])}
-    code, output = run_sta(base | {
-        "READBACK_VIEW": "spef", "READBACK_NETLIST": args.netlist, "READBACK_SDC": args.sdc,
-        "READBACK_SPEF": os.path.join(args.handoff, f"{args.top}_{corner}.spef"),
-    }, os.path.join(work, f"spef_{corner}.log"), args.script)
-    result = {"corner": corner, "spef": (code, output)}
-    if code != 0:
-        return result
+def handoff_sdc(folder, top, mode, corner):
+    """The hand-off SDC of a mode at a corner: the corner's own file or the mode's only one."""
+    names = [f"{top}_{mode}_{corner}.sdc", f"{top}_{mode}.sdc"]
+    return [os.path.join(folder, name) for name in names if os.path.exists(os.path.join(folder, name))]
+
+
+def liberty_models(folder, top, corner):
+    """A corner's model as one file or as a max/min pair, whichever the folder holds."""
+    single = os.path.join(folder, f"{top}_{corner}.lib")
+    pair = [os.path.join(folder, f"{top}_{corner}_{side}.lib") for side in ("max", "min")]
+    present = [path for path in [single] + pair if os.path.exists(path)]
+    if present == [single]:
+        return {"READBACK_LIBERTY": single}, present
+    if present == pair:
+        return {"READBACK_LIBERTY_MAX": pair[0], "READBACK_LIBERTY_MIN": pair[1]}, present
+    return None, present
+
+
+def netlist_session(corner, mode, view, args, work):
+    """The netlist with its SPEF under the project's constraints or, in a traced session, the hand-off SDC."""
+    environment = {"READBACK_TOP": args.top, "TMPDIR": os.environ.get("TMPDIR", "/tmp"),
+                   "CORNER_LIBS": " ".join(args.corner_libs[corner]), "READBACK_VIEW": view,
+                   "READBACK_NETLIST": os.path.abspath(args.netlist),
+                   "READBACK_SPEF": os.path.abspath(os.path.join(args.handoff, f"{args.top}_{corner}.spef")),
+                   "READBACK_WRITE_SDC": os.path.abspath(os.path.join(work, f"written_{view}_{mode}_{corner}.sdc")),
+                   "READBACK_MEAN": "1" if mode == args.model_mode else "0"}
+    trace = None
+    if view == "project":
+        environment["READBACK_SDC"] = os.path.abspath(args.modes[mode])
+    else:
+        found = handoff_sdc(args.handoff, args.top, mode, corner)
+        if len(found) != 1:
+            return 1, f"Error: the hand-off folder holds {len(found)} SDC files for {mode} at {corner}: {found}", None
+        environment["READBACK_SDC"] = os.path.abspath(found[0])
+        environment["READBACK_NETLIST"] = os.path.abspath(os.path.join(args.handoff, f"{args.top}.v"))
+        trace = os.path.abspath(os.path.join(work, f"opened_{mode}_{corner}.trace"))
+    code, output = run_sta(environment, os.path.join(work, f"{view}_{mode}_{corner}.log"),
+                           os.path.abspath(args.script), trace)
+    return code, output, trace
+
+
+def liberty_session(corner, args, work, project):
+    """The model alone with the budgets that the func session of the project's constraints measured."""
+    code, output, _ = project
     clocks = {}
     for line in re.findall(r"^clock (.*)$", output, re.M):
         words = line.split()
-        clocks[words[0]] = {key: float(value) for key, value in zip(words[1:-2:2], words[2:-2:2])} | {"reference": words[-1]}
+        clocks[words[0]] = {key: (value if key == "mean" and value == "none" else float(value))
+                            for key, value in zip(words[1:-2:2], words[2:-2:2])} | {"reference": words[-1]}
     case = dict(zip(*[iter(re.search(r"^case (.*)$", output, re.M).group(1).split())] * 2))
-    groups, slacks = parse_groups(output)
-    result |= {"clocks": clocks, "groups": groups, "netlist": slacks}
-
+    groups = parse_groups(output)
+    drivers = []
+    found = handoff_sdc(args.handoff, args.top, args.model_mode, corner)
+    if found:
+        with open(found[0]) as handle:
+            drivers = [line.strip() for line in handle if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
+    if not drivers:
+        return {"clocks": clocks, "groups": groups, "code": 1, "output": "Error: no set_driving_cell or set_load lines"}
     model_sdc = os.path.join(work, f"model_{corner}.sdc")
-    model_constraints(model_sdc, clocks, case, groups, args.sdc)
+    model_constraints(model_sdc, clocks, case, groups, drivers)
     folder = os.path.join(work, corner)
     os.makedirs(folder, exist_ok=True)
-    code, output = run_sta(base | {
-        "READBACK_VIEW": "liberty", "READBACK_LIBERTY": os.path.join(args.handoff, f"{args.top}_{corner}.lib"),
-        "READBACK_MODEL_SDC": model_sdc, "READBACK_WORK": folder,
-    }, os.path.join(work, f"liberty_{corner}.log"), args.script)
-    result["liberty"] = (code, output)
-    if code == 0:
-        result["model"] = parse_groups(output)[1]
-    return result
+    models, present = liberty_models(args.handoff, args.top, corner)
+    if models is None:
+        return {"clocks": clocks, "groups": groups, "code": 1, "files": present,
+                "output": f"Error: no model or an incomplete max/min pair: {[os.path.basename(p) for p in present]}"}
+    code, output = run_sta({
+        "READBACK_TOP": args.top, "TMPDIR": os.environ.get("TMPDIR", "/tmp"),
+        "CORNER_LIBS": " ".join(args.corner_libs[corner]), "READBACK_VIEW": "liberty",
+        "READBACK_MODEL_SDC": os.path.abspath(model_sdc), "READBACK_WORK": os.path.abspath(folder)} | models,
+        os.path.join(work, f"liberty_{corner}.log"), os.path.abspath(args.script))
+    return {"clocks": clocks, "groups": groups, "code": code, "output": output, "files": present}
 
 
-def judge_corner(findings, result, top, ports, physical_only):
-    corner = result["corner"]
-    for view in ("spef", "liberty"):
-        code, output = result.get(view, (None, "not run"))
-        if not findings.check(code == 0, f"{corner}: {'netlist and SPEF' if view == 'spef' else 'Liberty'} session ran"
-                              + ("" if code == 0 else f": {last_error(output)}")):
-            return
+def ps(value):
+    return f"{value * 1000:+.1f}"
+
+
+def judge_handoff(findings, corner, mode, args, project, handoff, groups):
+    """The hand-off session read nothing but its own files, and times every port as the project's constraints do."""
+    code, output, trace = handoff
+    if not findings.check(code == 0, f"{corner} {mode}: hand-off session ran" + ("" if code == 0 else f": {last_error(output)}")):
+        return None
+    sourced = re.findall(r"^sourced (.*)$", output, re.M)
+    helper = re.findall(r"^helper (\S+)$", output, re.M)
+    allowed = {os.path.abspath(path) for path in args.corner_libs[corner] + [args.script, shutil.which("sta") or "sta"]}
+    folder = os.path.abspath(args.handoff) + os.sep
+    try:
+        outside = sorted(path for path in opened_files(trace)
+                         if path not in allowed and not path.startswith(folder))
+        traced = True
+    except OSError as error:
+        outside, traced = [f"no trace ({error})"], False
+    problems = [f"sourced {path}" for path in sourced] + [f"read {path}" for path in outside]
+    if helper != ["none"]:
+        problems.append(f"helper {helper[0] if helper else 'not reported'}")
+    findings.check(traced and not problems,
+                   f"{corner} {mode}: hand-off session sourced nothing, loaded no helper and read only the hand-off "
+                   f"folder and the kit's libraries" + (": " + "; ".join(problems[:4]) if problems else ""))
+
+    # Both sessions write the constraints back as OpenSTA holds them
+    written = []
+    for view in ("project", "handoff"):
+        path = os.path.join(args.work, f"written_{view}_{mode}_{corner}.sdc")
+        with open(path) as handle:
+            written.append([line for line in handle.read().splitlines() if line.strip()])
+    differ = [(a, b) for a, b in zip(*written) if a != b]
+    findings.check(written[0] == written[1] and written[0],
+                   f"{corner} {mode}: OpenSTA writes the same {len(written[0])} constraint lines back from both"
+                   + (f"; first difference: {differ[0][0][:80]} | {differ[0][1][:80]}" if differ else
+                      "" if written[0] == written[1] else f"; {len(written[0])} against {len(written[1])} lines"))
+
+    # Every port, setup and hold, within 1 ps
+    try:
+        reference, candidate = parse_ports(project[1]), parse_ports(output)
+    except ValueError as error:
+        findings.check(False, f"{corner} {mode}: port slacks: {error}")
+        return None
+    differences, problems = {}, []
+    for port in sorted(set(reference) | set(candidate)):
+        for delay in ("max", "min"):
+            a = reference.get(port, {}).get(delay)
+            b = candidate.get(port, {}).get(delay)
+            if port not in reference or port not in candidate or (a is None) != (b is None):
+                problems.append(f"{port} {delay} {fmt(a)} against {fmt(b)}")
+            elif a is not None:
+                differences[(port, delay)] = b - a
+    timed = {port for port, delay in differences}
+    worst = max(differences, key=lambda key: abs(differences[key])) if differences else None
+    largest = abs(differences[worst]) if worst else None
+    findings.check(not problems and worst is not None and largest <= HANDOFF_TOLERANCE,
+                   f"{corner} {mode}: the hand-off SDC gives the project's slack at every port within "
+                   f"{HANDOFF_TOLERANCE * 1000:g} ps ({len(reference)} ports, {len(timed)} timed; largest difference "
+                   + (f"{largest * 1000:.1f} ps, {worst[0]} {SIDE[worst[1]]})" if worst else "none)")
+                   + (f"; {len(problems)} ports timed on one side only: {', '.join(problems[:3])}" if problems else ""))
+    parts = []
+    for (name, direction), group in groups.items():
+        values = [(abs(differences[(port, delay)]), port) for port in group["ports"] for delay in ("max", "min")
+                  if (port, delay) in differences]
+        if values:
+            value, port = max(values)
+            parts.append(f"{name} {direction}s {value * 1000:.1f} ({port})")
+    if parts:
+        findings.note(f"{corner} {mode}: largest hand-off difference per interface in ps: {', '.join(parts)}")
+    return candidate
+
+
+def supply_pins(path):
+    """Names of the pin and pg_pin groups that carry VDD or VSS in a Liberty file."""
+    with open(path) as handle:
+        text = handle.read()
+    plain = re.findall(r'\bpin\s*\(\s*"?(VDD|VSS)"?\s*\)', text)
+    power = re.findall(r'\bpg_pin\s*\(\s*"?(\w+)"?\s*\)', text)
+    return plain, power
+
+
+def judge_corner(findings, corner, args, sessions, model, ports, physical_only, table):
+    for mode in args.modes:
+        for view in ("project",):
+            code, output, _ = sessions[(mode, view)]
+            findings.check(code == 0, f"{corner} {mode}: session with the project's constraints ran"
+                           + ("" if code == 0 else f": {last_error(output)}"))
+    code, output, _ = sessions[(args.model_mode, "project")]
+    if code != 0:
+        return
 
     # SPEF onto the netlist: every driver annotated, except on nets with neither load nor wire
-    output = result["spef"][1]
     counts = dict((kind, int(count)) for kind, count in re.findall(r"^annotation (.+) (\d+)$", output, re.M))
     unannotated = re.findall(r"^unannotated (\S+) net (\S+) loads (\d+)$", output, re.M)
     loaded = [pin for pin, net, loads in unannotated if int(loads) > 0]
@@ -367,34 +527,91 @@ def judge_corner(findings, result, top, ports, physical_only):
                    f"{corner}: SPEF names only the netlist's objects and {len(set(warnings))} physical-only cells"
                    + (f"; unknown {strangers[:5]}" if strangers else "") + (f"; {others[:2]}" if others else ""))
 
-    # Liberty model: name, pins, and the port budgets closed through the model as through the netlist
-    output = result["liberty"][1]
+    # Hand-off constraints against the project's, mode by mode
+    handoff_ports = {}
+    for mode in args.modes:
+        project = sessions[(mode, "project")]
+        if project[0] == 0:
+            handoff_ports[mode] = judge_handoff(findings, corner, mode, args, project, sessions[(mode, "handoff")],
+                                                parse_groups(project[1]))
+    netlist = parse_ports(output)
+    groups = parse_groups(output)
+    for mode in args.modes:
+        if sessions[(mode, "project")][0] == 0:
+            project_ports = parse_ports(sessions[(mode, "project")][1])
+            interfaces = {port: name for (name, _), group in parse_groups(sessions[(mode, "project")][1]).items()
+                          for port in group["ports"]}
+            for port, values in project_ports.items():
+                row = table.setdefault((corner, mode, port), {"direction": values["direction"]})
+                row |= {"interface": interfaces.get(port, "none"), "project_setup": values["max"], "project_hold": values["min"]}
+                row |= {f"handoff_{SIDE[d]}": (handoff_ports.get(mode) or {}).get(port, {}).get(d) for d in ("max", "min")}
+
+    # Liberty model: name, pins, supplies, and the port budgets closed through the model as through the netlist
+    code, output = model["code"], model["output"]
+    if not findings.check(code == 0, f"{corner}: Liberty session ran"
+                          + (f" ({' and '.join(os.path.basename(path) for path in model.get('files', []))})" if code == 0
+                             else f": {last_error(output)}")):
+        return
+    files = model["files"]
+    stems = {os.path.basename(path)[:-4] for path in files}
     libraries = re.findall(r"^library (\S+)$", output, re.M)
     cells = re.findall(r"^cell (\S+)$", output, re.M)
-    findings.check(f"{top}_{corner}" in libraries and cells.count(top) == 1,
-                   f"{corner}: Liberty reads as library {top}_{corner} with one cell {top}")
+    findings.check(len(libraries) == len(files) and set(libraries) <= stems | {f"{args.top}_{corner}"}
+                   and cells.count(args.top) == len(files),
+                   f"{corner}: Liberty reads as {' and '.join(libraries) or 'no library'} with one cell {args.top} each")
     pins = dict(re.findall(r"^pin (\S+) (\S+)$", output, re.M))
     bits = {name: direction for name, direction in pins.items() if name not in SUPPLIES}
-    supplies = sorted(name for name in pins if name in SUPPLIES)
     findings.check(bits == ports, f"{corner}: Liberty pins equal the netlist's ports in name and direction"
                    + describe_difference(set(bits), set(ports))
                    + "".join(f"; {name} is {bits[name]}" for name in sorted(set(bits) & set(ports)) if bits[name] != ports[name]))
-    if supplies:
-        findings.note(f"{corner}: Liberty lists {' and '.join(supplies)} as plain {pins[supplies[0]]} pins, not pg_pin")
+    wrong = []
+    for path in files:
+        plain, power = supply_pins(path)
+        missing = sorted(set(SUPPLIES) - set(power))
+        if plain or missing:
+            wrong.append(f"{os.path.basename(path)} has " + " and ".join(
+                ([f"plain pins {' and '.join(sorted(set(plain)))}"] if plain else [])
+                + ([f"no pg_pin {' or '.join(missing)}"] if missing else [])))
+    findings.check(not wrong, f"{corner}: Liberty gives VDD and VSS as pg_pin groups" + (": " + "; ".join(wrong) if wrong else ""))
     findings.note(f"{corner}: register clock arrival (early, mean, late) " + ", ".join(
         f"{name} {clock['early']:.3f} / {clock['mean']:.3f} / {clock['late']:.3f} ns of {clock['period']:g} ns"
-        for name, clock in result["clocks"].items()))
+        for name, clock in model["clocks"].items()))
 
-    for (name, direction), group in result["groups"].items():
-        passed, parts = True, []
+    try:
+        through_model = parse_ports(output)
+    except ValueError as error:
+        findings.check(False, f"{corner}: Liberty port slacks: {error}")
+        return
+    for port, values in through_model.items():
+        row = table.setdefault((corner, args.model_mode, port), {"direction": values["direction"]})
+        row |= {"model_setup": values["max"], "model_hold": values["min"]}
+    for (name, direction), group in groups.items():
+        worst, parts = {}, []
         for delay in ("max", "min"):
-            model = result["model"].get((name, direction), {}).get(delay)
-            netlist = result["netlist"].get((name, direction), {}).get(delay)
-            passed &= model is not None and netlist is not None and model >= 0 and netlist >= 0 \
-                and abs(model - netlist) <= MODEL_MARGIN
-            parts.append(f"{delay} {fmt(model)} (netlist {fmt(netlist)})")
+            slacks = [(through_model.get(port, {}).get(delay), netlist.get(port, {}).get(delay)) for port in group["ports"]]
+            worst[delay] = [min((value for value in values if value is not None), default=None) for values in zip(*slacks)]
+            parts.append(f"{delay} {fmt(worst[delay][0])} (netlist {fmt(worst[delay][1])})")
+        passed = all(value is not None and value >= 0 for values in worst.values() for value in values)
         findings.check(passed, f"{corner}: {name} {direction}s, budget {group['budget']:g} ns on {group['clock']}: "
                        f"model slack {', '.join(parts)}")
+        for delay in ("max", "min"):
+            excess, missing = [], []
+            for port in group["ports"]:
+                a, b = through_model.get(port, {}).get(delay), netlist.get(port, {}).get(delay)
+                if a is None or b is None:
+                    missing.append(port)
+                else:
+                    excess.append((a - b, port))
+            if not excess:
+                findings.check(False, f"{corner}: {name} {direction}s, {SIDE[delay]}: no port timed through the model")
+                continue
+            high, low = max(excess), min(excess)
+            over = [port for value, port in excess if value > MODEL_OPTIMISM]
+            findings.check(not over and not missing,
+                           f"{corner}: {name} {direction}s, {SIDE[delay]} slack of the model less the netlist's "
+                           f"{ps(low[0])} to {ps(high[0])} ps (most optimistic {high[1]}"
+                           + (f"; {len(over)} of {len(excess)} ports over {ps(MODEL_OPTIMISM)} ps" if over else "")
+                           + (f"; untimed {', '.join(missing[:3])}" if missing else "") + ")")
 
 
 def fmt(value):
@@ -404,6 +621,16 @@ def fmt(value):
 def last_error(output):
     lines = [line for line in output.splitlines() if line.startswith(("Error", "FAIL", "timed out"))]
     return lines[-1] if lines else (output.strip().splitlines() or ["no output"])[-1]
+
+
+def write_port_table(path, table):
+    columns = ["project_setup", "project_hold", "handoff_setup", "handoff_hold", "model_setup", "model_hold"]
+    with open(path, "w") as handle:
+        handle.write("# Generated by flow/handoff_readback.py: slack in ns at each port, none where no path is timed\n")
+        handle.write(",".join(["corner", "mode", "port", "direction", "interface"] + columns) + "\n")
+        for (corner, mode, port), row in sorted(table.items()):
+            cells = ["none" if row.get(column) is None else f"{row[column]:.4f}" for column in columns]
+            handle.write(",".join([corner, mode, port, row["direction"], row.get("interface", "none")] + cells) + "\n")
 
 
 def readback(args):
@@ -418,14 +645,37 @@ def readback(args):
     if not macros:
         findings.check(False, f"netlist has no macro named {args.macro_prefix}*")
 
+    # Every hand-off SDC is plain SDC, whatever a session makes of it
+    for mode in args.modes:
+        files = sorted({path for corner in args.corners for path in handoff_sdc(args.handoff, args.top, mode, corner)})
+        if not findings.check(files, f"hand-off folder holds the {mode} constraints"):
+            continue
+        for path in files:
+            with open(path) as handle:
+                problems = plain_sdc_problems(handle.read())
+            findings.check(not problems, f"hand-off SDC {os.path.basename(path)} is plain SDC: no source, variable, "
+                           f"expression or helper" + (": " + "; ".join(problems[:4]) if problems else ""))
+
     work = args.work
     os.makedirs(work, exist_ok=True)
+    table = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        sessions = [pool.submit(corner_sessions, corner, args, work) for corner in args.corners]
+        running = {(corner, mode, view): pool.submit(netlist_session, corner, mode, view, args, work)
+                   for corner in args.corners for mode in args.modes for view in ("project", "handoff")}
         read_lef(findings, os.path.join(args.handoff, f"{args.top}.lef"), args.top, ports, outline, def_units)
         read_gds(findings, os.path.join(args.handoff, f"{args.top}.gds"), args.top, ports, outline, def_units, macros)
-        for session in sessions:
-            judge_corner(findings, session.result(), args.top, ports, physical_only)
+        sessions = {key: future.result() for key, future in running.items()}
+        models = {}
+        for corner in args.corners:
+            project = sessions[(corner, args.model_mode, "project")]
+            if project[0] == 0:
+                models[corner] = pool.submit(liberty_session, corner, args, work, project)
+        for corner in args.corners:
+            model = models[corner].result() if corner in models else {"code": None, "output": "not run"}
+            judge_corner(findings, corner, args, {(mode, view): sessions[(corner, mode, view)]
+                                                  for mode in args.modes for view in ("project", "handoff")},
+                         model, ports, physical_only, table)
+    write_port_table(os.path.join(work, "ports.csv"), table)
 
     verdict = "READBACK FAIL" if findings.failed else "READBACK PASS"
     summary = f"{verdict}: {len([line for line in findings.lines if line.startswith('PASS')])} passed, {findings.failed} failed"
@@ -442,8 +692,11 @@ DESCRIPTIONS = [
     (r"\.gds$", "layout with the SRAM macros merged"),
     (r"\.lef$", "abstract: L-shaped outline as obstructions, signal pins, supply pins on TopMetal2"),
     (r"\.v$", "gate netlist without physical-only cells (fill, antenna diodes)"),
-    (r"_(func|shift)\.sdc$", "constraints of the {0} mode, with the common file inlined"),
-    (r"_(slow|typ|fast)\.lib$", "Liberty timing model, functional mode, {0} corner"),
+    (r"_(func|shift)(?:_(slow|typ|fast))?\.sdc$",
+     lambda mode, corner: f"constraints of the {mode} mode in plain SDC, " + (f"{corner} corner" if corner else "every corner")),
+    (r"_(slow|typ|fast)(?:_(max|min))?\.lib$",
+     lambda corner, side: f"Liberty timing model, functional mode, {corner} corner"
+     + {None: "", "max": ", late arcs for setup", "min": ", early arcs for hold"}[side]),
     (r"_(slow|typ|fast)\.spef$", "extracted parasitics, {0} corner"),
     (r"_grid\.json$", "power grid description: strap regions, via stacks, macro grids, supply pins"),
     (r"_straps\.csv$", "power grid stripes with their regions"),
@@ -501,7 +754,7 @@ def manifest(args):
         for pattern, text in DESCRIPTIONS:
             match = re.search(pattern, name)
             if match:
-                description = text.format(*match.groups())
+                description = text(*match.groups()) if callable(text) else text.format(*match.groups())
                 break
         else:
             raise SystemExit(f"{name}: no description for this file in the manifest")
@@ -522,7 +775,8 @@ def main():
     check.add_argument("--top", default="savory_edc")
     check.add_argument("--netlist", required=True, help="hand-off netlist, the reference for ports")
     check.add_argument("--def", dest="def_path", required=True, help="final DEF, for the outline")
-    check.add_argument("--sdc", required=True, help="hand-off constraints")
+    check.add_argument("--mode", dest="mode_specs", action="append", required=True,
+                       help="MODE=SDC: a mode and the project's constraint file of it; the first mode's models are read")
     check.add_argument("--corner", dest="corner_specs", action="append", required=True,
                        help="CORNER=LIB[,LIB...]: a corner and the cell and macro Liberty files of its netlist session")
     check.add_argument("--macro-prefix", default="RM_IHPSG13_1P_")
@@ -543,6 +797,8 @@ def main():
         corner, _, libs = spec.partition("=")
         args.corner_libs[corner] = libs.replace(",", " ").split()
     args.corners = list(args.corner_libs)
+    args.modes = dict(spec.partition("=")[::2] for spec in args.mode_specs)
+    args.model_mode = next(iter(args.modes))
     return readback(args)
 
 

@@ -1,11 +1,11 @@
 # Read-back of the hand-off views at one corner: the netlist with its SPEF, or the Liberty model
 
-# Worst slack through the ports of a group, "none" where no path is constrained
-proc port_slack { direction ports delay } {
-  if { $direction == "input" } {
-    set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+# Worst setup and hold slack through each port, "none" where no path is constrained
+proc port_slack { port delay } {
+  if { [get_property $port direction] == "input" } {
+    set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
   } else {
-    set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -sort_by_slack]
   }
   set worst none
   foreach end $ends {
@@ -17,17 +17,29 @@ proc port_slack { direction ports delay } {
   return $worst
 }
 
-proc report_groups { groups } {
-  foreach { name direction clock budget ports } $groups {
-    set max [port_slack $direction $ports max]
-    set min [port_slack $direction $ports min]
-    puts "slack $name $direction max $max min $min"
+proc report_ports { ports } {
+  foreach port $ports {
+    puts "port [get_full_name $port] [get_property $port direction] max [port_slack $port max] min [port_slack $port min]"
   }
+}
+
+# The register pin whose clock arrival a clock's budgets count from
+proc reference_pin { clock } {
+  set labels {}
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    lappend labels [string range $key [string length "$clock,"] end]
+  }
+  set labels [lsort -unique $labels]
+  if { [llength $labels] != 1 } {
+    error "the helper chose [llength $labels] reference pins for $clock"
+  }
+  return [get_pins [lindex $labels 0]]
 }
 
 if { [catch {
   switch $::env(READBACK_VIEW) {
-    spef {
+    project -
+    handoff {
       foreach lib $::env(CORNER_LIBS) {
         read_liberty $lib
       }
@@ -50,48 +62,71 @@ if { [catch {
         }
       }
 
-      # The hand-off constraints, with port budgets from the mean register clock arrival
-      set ::clock_tree_built 1
-      read_sdc $::env(READBACK_SDC)
-      set_propagated_clock [all_clocks]
-      # Each clock's reference register, with its early and late arrival, as the budgets use them
-      foreach { clock setup } [list clk $core_setup_uncertainty reg_clk $register_setup_uncertainty] {
-        set reference [lindex [at_mean_arrival $clock] 3]
-        set early [get_property $reference arrival_min_rise]
-        set late [get_property $reference arrival_max_rise]
-        puts "clock $clock period [get_property [get_clocks $clock] period] mean [mean_clock_arrival $clock]\
-          early $early late $late setup $setup hold $hold_uncertainty reference [get_full_name $reference]"
+      if { $::env(READBACK_VIEW) == "project" } {
+        # The project's constraints, with port budgets from the mean register clock arrival
+        set ::clock_tree_built 1
+        read_sdc $::env(READBACK_SDC)
+        set_propagated_clock [all_clocks]
+      } else {
+        # The hand-off constraints alone: every file that they source is named
+        rename ::source ::readback_source
+        proc ::source { args } {
+          puts "sourced [lindex $args end]"
+          uplevel 1 [list ::readback_source {*}$args]
+        }
+        read_sdc $::env(READBACK_SDC)
+        puts "helper [expr { [namespace exists ::clock_arrival] || [llength [info commands at_mean_arrival]] \
+          || [info exists ::clock_tree_built] ? "loaded" : "none" }]"
       }
-      puts "case test_mode $test_mode_value scan_en $scan_en_value"
+      write_sdc -no_timestamp -digits 6 $::env(READBACK_WRITE_SDC)
 
-      # Interfaces of the functional constraints, with their budgets
-      set groups [list \
-        pixel input clk $pixel_budget $pixel_inputs \
-        pixel output clk $pixel_budget [get_ports pix_ready] \
-        cad input clk $cad_budget $cad_inputs \
-        cad output clk $cad_budget [get_ports cad_ready] \
-        result input clk $result_budget [get_ports res_ready] \
-        result output clk $result_budget $result_outputs \
-        register input reg_clk $register_budget $register_inputs \
-        register output reg_clk $register_budget $register_outputs \
-        scan input clk $core_test_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] \
-        scan output clk $core_test_budget $core_scan_outputs \
-        register_scan input reg_clk $register_test_budget [get_ports {scan_in[7]}] \
-        register_scan output reg_clk $register_test_budget [get_ports {scan_out[7]}]]
-      foreach { name direction clock budget ports } $groups {
-        puts "group $name $direction $clock $budget [join [lmap port $ports { get_full_name $port }]]"
+      if { $::env(READBACK_VIEW) == "project" } {
+        # Each clock's reference register, with its early and late arrival, as the budgets use them
+        foreach { clock setup } [list clk $core_setup_uncertainty reg_clk $register_setup_uncertainty] {
+          set reference [reference_pin $clock]
+          set early [get_property $reference arrival_min_rise]
+          set late [get_property $reference arrival_max_rise]
+          set mean [expr { $::env(READBACK_MEAN) ? [mean_clock_arrival $clock] : "none" }]
+          puts "clock $clock period [get_property [get_clocks $clock] period] mean $mean\
+            early $early late $late setup $setup hold $hold_uncertainty reference [get_full_name $reference]"
+        }
+        puts "case test_mode $test_mode_value scan_en $scan_en_value"
+
+        # Interfaces of the mode, with their budgets
+        set groups [list \
+          pixel input clk $pixel_budget $pixel_inputs \
+          pixel output clk $pixel_budget [get_ports pix_ready] \
+          cad input clk $cad_budget $cad_inputs \
+          cad output clk $cad_budget [get_ports cad_ready] \
+          result input clk $result_budget [get_ports res_ready] \
+          result output clk $result_budget $result_outputs \
+          register input reg_clk $register_budget $register_inputs \
+          register output reg_clk $register_budget $register_outputs \
+          scan input clk $core_test_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] \
+          scan output clk $core_test_budget $core_scan_outputs \
+          register_scan input reg_clk $register_test_budget [get_ports {scan_in[7]}] \
+          register_scan output reg_clk $register_test_budget [get_ports {scan_out[7]}]]
+        foreach { name direction clock budget ports } $groups {
+          puts "group $name $direction $clock $budget [join [lmap port $ports { get_full_name $port }]]"
+        }
       }
-      report_groups $groups
+      report_ports [concat [all_inputs -no_clocks] [all_outputs]]
     }
     liberty {
-      read_liberty $::env(READBACK_LIBERTY)
+      # One model, or a pair with the late arcs for setup and the early arcs for hold
+      if { [info exists ::env(READBACK_LIBERTY_MAX)] } {
+        read_liberty -max $::env(READBACK_LIBERTY_MAX)
+        read_liberty -min $::env(READBACK_LIBERTY_MIN)
+      } else {
+        read_liberty $::env(READBACK_LIBERTY)
+      }
       foreach library [get_libs *] {
         puts "library [get_name $library]"
       }
       foreach cell [get_lib_cells */*] {
         puts "cell [get_name $cell]"
       }
-      set cell [get_lib_cells */$::env(READBACK_TOP)]
+      set cell [lindex [get_lib_cells */$::env(READBACK_TOP)] 0]
 
       # The kit's cells, for the drivers of the inputs
       foreach lib $::env(CORNER_LIBS) {
@@ -130,10 +165,10 @@ if { [catch {
 
       # Budgets at the model's pins, written from the netlist session of the same corner
       source $::env(READBACK_MODEL_SDC)
-      report_groups $::model_groups
+      report_ports [get_ports $::model_ports]
     }
     default {
-      error "READBACK_VIEW must be spef or liberty"
+      error "READBACK_VIEW must be project, handoff or liberty"
     }
   }
 } message] } {

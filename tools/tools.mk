@@ -107,7 +107,7 @@ eqcheck-placed: $(EQCHECK_INPUTS)/netlist.v $(PLACED_NETLIST)
 # Every executable that the build calls, present before anything runs
 .PHONY: check-tools
 check-tools:
-	@for tool in signoff verilator yosys openroad klayout $(GATESYN) $(EQCHECK) laypnr poppy; do \
+	@for tool in signoff verilator yosys openroad sta strace klayout $(GATESYN) $(EQCHECK) laypnr poppy; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing $(PDK_ROOT)/ihp-sg13g2"; exit 1; }

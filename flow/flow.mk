@@ -340,22 +340,21 @@ handoff-package: handoff $(HANDOFF_IR) $(SIGNOFF_REPORT)
 	  --out $(HANDOFF)/MANIFEST.txt
 	@head -n 3 $(HANDOFF)/MANIFEST.txt
 
-# The read-back must fail on a LEF without one pin, a GDS with a shape in the notch, a slow
-# Liberty with 8 ns of setup on one input and a slow SPEF without one loaded net. The grid
-# description must list straps added over part of the core as a region of their own.
+# The read-back must fail on a LEF without one pin, a GDS with a shape in the notch, a slow SPEF
+# without one loaded net, a slow functional SDC that sources the helper, and a slow model with
+# 8 ns of setup on one input and 50 ps of optimism at one output, each on a line that passed on
+# the undamaged views. The damaged model is a max/min pair with pg_pin supplies, which must read
+# and pass. The grid description must list straps added over part of the core as a region of
+# their own.
 HANDOFF_DAMAGED := $(FLOW_BUILD)/handoff_damaged
-handoff-selftest: $(HANDOFF)/readback.txt $(HANDOFF_GRID)
+handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	rm -rf $(HANDOFF_DAMAGED)
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py damage --handoff $(HANDOFF) --def $(FINAL_DEF) \
-	  --damaged $(HANDOFF_DAMAGED)/views
-	! $(call READBACK,$(HANDOFF_DAMAGED)/views,slow,$(HANDOFF_DAMAGED)/readback,$(HANDOFF_DAMAGED)/readback.txt) \
+	  --report $(READBACK_REPORT) --ports $(FLOW_FINAL)/readback/ports.csv --damaged $(HANDOFF_DAMAGED)/views
+	! $(call READBACK,$(HANDOFF_DAMAGED)/views,slow,$(HANDOFF_DAMAGED)/readback,$(HANDOFF_DAMAGED)/readback.txt,func) \
 	  > $(HANDOFF_DAMAGED)/readback.log 2>&1
-	@for miss in "LEF pins in KLayout equal.*missing res_data\[5\]" "GDS: L outline, the notch .* holds 1 shapes" \
-	    "slow: cad inputs" "slow: SPEF annotates every loaded net"; do \
-	  grep -q "^FAIL $$miss" $(HANDOFF_DAMAGED)/readback.txt \
-	    && echo "ok   read-back fails: $$miss" \
-	    || { echo "MISS read-back does not fail: $$miss"; exit 1; }; \
-	done
+	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py verify --expected $(HANDOFF_DAMAGED)/views/expected.json \
+	  --report $(READBACK_REPORT) --damaged-report $(HANDOFF_DAMAGED)/readback.txt
 	$(call GRID_DESCRIPTION,$(HANDOFF_DAMAGED)/views/$(TOP)_extra_straps.def,$(HANDOFF_DAMAGED)/grid) \
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json

@@ -2,13 +2,17 @@
 """Damaged copies of the hand-off views for the read-back's self-test, and a grid with extra straps.
 
 'damage' writes a hand-off folder in which the LEF has lost a pin, the GDS has a shape in the
-notch, the slow Liberty asks 8 ns of setup on cad_last and the slow SPEF has lost the
-parasitics of one loaded net; the other files are links to the real ones. It also writes a
-copy of the final DEF with three pairs of TopMetal1 straps over part of the left half.
-'grid' then holds the grid description of that copy to the straps that were added.
+notch, the slow SPEF has lost the parasitics of one loaded net and the slow functional SDC
+sources the sign-off helper. The slow Liberty model becomes a max/min pair with VDD and VSS
+as pg_pin groups, whose max file asks 8 ns of setup on cad_last and is 50 ps optimistic at
+the setup of one output. The other files are links to the real ones. It also writes a copy of
+the final DEF with three pairs of TopMetal1 straps over part of the left half. 'verify' holds
+the damaged folder's read-back to the failures that the damage must cause, and 'grid' holds
+the grid description of the DEF copy to the straps that were added.
 """
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -19,6 +23,10 @@ import klayout.db as db
 TOP = "savory_edc"
 LOST_PIN = "res_data[5]"
 SETUP_PIN = "cad_last"
+# The damaged model is this much optimistic at the setup of one output
+OPTIMISM = 0.050
+MODEL_BAR = 0.020
+HELPER = "/opt/signoff/sdc.tcl"
 # Extra straps: first VDD centre, VSS beside it, pitch, count, and their run along y (um)
 EXTRA_X, EXTRA_GAP, EXTRA_PITCH, EXTRA_COUNT, EXTRA_Y = 112.0, 12.0, 78.8, 3, (600.0, 900.0)
 EXTRA_WIDTH = 10.0
@@ -49,17 +57,89 @@ def notch_shape(source, target, def_path):
     layout.write(target)
 
 
-def raise_setup(source, target, pin, value):
-    with open(source) as handle:
-        text = handle.read()
-    start = text.index(f'pin("{pin}") {{')
-    setup = text.index("timing_type : setup_rising;", start)
-    end = text.index("}\n      }\n", setup)
-    block = re.sub(r'values\("[^"]*"\)', f'values("{value}")', text[setup:end])
-    if block == text[setup:end]:
-        raise SystemExit(f"{source}: no setup values on {pin}")
-    with open(target, "w") as handle:
-        handle.write(text[:setup] + block + text[end:])
+def group_end(text, start):
+    """Index just past the brace that closes the group whose opening brace is the first at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit("unbalanced braces")
+
+
+def pin_group(text, pin):
+    match = re.search(rf'\bpin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text)
+    if not match:
+        raise SystemExit(f"no pin {pin}")
+    return match.start(), group_end(text, match.start())
+
+
+def shift_values(text, pin, timing_type, tables, delta):
+    """Add delta to every value of the named tables in the pin's timing groups of one type."""
+    start, end = pin_group(text, pin)
+    block = text[start:end]
+    changed = 0
+    for match in reversed(list(re.finditer(r"\btiming\s*\(\s*\)\s*\{", block))):
+        stop = group_end(block, match.start())
+        group = block[match.start():stop]
+        if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", group):
+            continue
+        def shift(values):
+            changed_values = [f"{float(value) + delta:.5f}" for value in values.group(2).replace('"', "").split(",")]
+            return f'{values.group(1)}"{",".join(changed_values)}")'
+        pattern = rf'(\b(?:{"|".join(tables)})\s*\([^)]*\)\s*\{{[^}}]*?values\s*\()("[^)]*")\)'
+        group, count = re.subn(pattern, shift, group, flags=re.S)
+        changed += count
+        block = block[:match.start()] + group + block[stop:]
+    if not changed:
+        raise SystemExit(f"no {timing_type} tables {tables} on {pin}")
+    return text[:start] + block + text[end:]
+
+
+def raise_setup(text, pin, value):
+    start, end = pin_group(text, pin)
+    block = text[start:end]
+    for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", block):
+        group = block[match.start():group_end(block, match.start())]
+        if re.search(r"timing_type\s*:\s*setup_rising\s*;", group):
+            current = re.search(r'values\s*\(\s*"\s*(-?[\d.]+)', group)
+            return shift_values(text, pin, "setup_rising", ("rise_constraint", "fall_constraint"),
+                                value - float(current.group(1)))
+    raise SystemExit(f"no setup values on {pin}")
+
+
+def supplies_as_pg_pins(text, library):
+    """The model with VDD and VSS as pg_pin groups and the library renamed; pg_pins already there are kept."""
+    text = re.sub(r'^library\s*\(\s*"?\w+"?\s*\)', f"library ({library})", text, count=1, flags=re.M)
+    for name, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
+        match = re.search(rf'\bpin\s*\(\s*"?{name}"?\s*\)\s*\{{', text)
+        if not match:
+            continue
+        indent = text[text.rindex("\n", 0, match.start()) + 1:match.start()]
+        group = (f'pg_pin("{name}") {{\n{indent}  pg_type : {kind};\n{indent}  voltage_name : {name};\n{indent}}}')
+        text = text[:match.start()] + group + text[group_end(text, match.start()):]
+        if not re.search(rf"voltage_map\s*\(\s*{name}\b", text):
+            voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text).group(1) if name == "VDD" else "0.0"
+            head = text.index("{", text.index("library")) + 1
+            text = text[:head] + f"\n  voltage_map ({name}, {voltage});" + text[head:]
+    return text
+
+
+def optimistic_output(ports_csv, report):
+    """The slow output that passes the setup bar nearest to it, and its model-minus-netlist slack (ns)."""
+    passing = set(re.findall(r"^PASS slow: (\w+) outputs, setup slack of the model less", report, re.M))
+    found = []
+    with open(ports_csv) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            if row["corner"] == "slow" and row["mode"] == "func" and row["direction"] == "output" \
+                    and row["interface"] in passing and "none" not in (row["model_setup"], row["project_setup"]):
+                found.append((float(row["model_setup"]) - float(row["project_setup"]), row["port"], row["interface"]))
+    if not found:
+        raise SystemExit("no slow output passes the model's setup bar, so no damage of the model can show that bar failing")
+    return max(found)
 
 
 def lose_net(source, target):
@@ -124,16 +204,87 @@ def damage(args):
         os.remove(path)
         return os.path.join(args.handoff, name), path
 
+    expected = {"fail": [], "pass": []}
     lose_pin(*replace(f"{TOP}.lef"), LOST_PIN)
     print(f"LEF without pin {LOST_PIN}")
+    expected["fail"].append(rf"LEF pins in KLayout equal.*missing {re.escape(LOST_PIN)}")
     notch_shape(*replace(f"{TOP}.gds"), args.def_path)
     print("GDS with a Metal1 square in the notch")
-    raise_setup(*replace(f"{TOP}_slow.lib"), SETUP_PIN, 8.0)
-    print(f"slow Liberty with 8 ns setup on {SETUP_PIN}")
+    expected["fail"].append(r"GDS: L outline, the notch .* holds 1 shapes")
     net = lose_net(*replace(f"{TOP}_slow.spef"))
     print(f"slow SPEF without net {net}")
+    expected["fail"].append(r"slow: SPEF annotates every loaded net")
+
+    # The functional constraints of the slow corner source the helper again
+    names = [name for name in (f"{TOP}_func_slow.sdc", f"{TOP}_func.sdc") if os.path.exists(os.path.join(args.handoff, name))]
+    source, target = replace(names[0])
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(f"source {HELPER}\n" + text)
+    print(f"{names[0]} that sources {HELPER}")
+    expected["fail"] += [rf"hand-off SDC {re.escape(names[0])} is plain SDC.*line 1 sources a file",
+                         rf"slow func: hand-off session sourced nothing.*sourced {re.escape(HELPER)}"]
+
+    # Slow model as a max/min pair with pg_pins, the max file damaged
+    pair = [f"{TOP}_slow_max.lib", f"{TOP}_slow_min.lib"]
+    if os.path.exists(os.path.join(args.handoff, pair[0])):
+        source, target = replace(pair[0])
+        with open(source) as handle:
+            late = handle.read()
+    else:
+        source, _ = replace(f"{TOP}_slow.lib")
+        with open(source) as handle:
+            text = handle.read()
+        late = supplies_as_pg_pins(text, f"{TOP}_slow_max")
+        with open(os.path.join(args.damaged, pair[1]), "w") as handle:
+            handle.write(supplies_as_pg_pins(text, f"{TOP}_slow_min"))
+        print("slow Liberty split into a max/min pair with VDD and VSS as pg_pins")
+        expected["pass"] += [r"slow: Liberty session ran \(savory_edc_slow_max.lib and savory_edc_slow_min.lib\)",
+                             r"slow: Liberty gives VDD and VSS as pg_pin groups"]
+    late = raise_setup(late, SETUP_PIN, 8.0)
+    print(f"slow max Liberty with 8 ns setup on {SETUP_PIN}")
+    expected["fail"].append(r"slow: cad inputs, budget")
+    with open(args.report) as handle:
+        excess, port, interface = optimistic_output(args.ports, handle.read())
+    lower = OPTIMISM - excess
+    late = shift_values(late, port, "rising_edge", ("cell_rise", "cell_fall"), -lower)
+    with open(os.path.join(args.damaged, pair[0]), "w") as handle:
+        handle.write(late)
+    print(f"slow max Liberty with the delay of {port} lowered by {lower * 1000:.1f} ps, "
+          f"from {excess * 1000:+.1f} to {OPTIMISM * 1000:+.1f} ps against the netlist")
+    expected["fail"].append(rf"slow: {interface} outputs, setup slack of the model less the netlist's .*"
+                            rf"\(most optimistic {re.escape(port)};")
+
     extra_straps(args.def_path, os.path.join(args.damaged, f"{TOP}_extra_straps.def"))
     print(f"DEF with {EXTRA_COUNT} pairs of TopMetal1 straps from y = {EXTRA_Y[0]:g} to {EXTRA_Y[1]:g} um")
+    with open(os.path.join(args.damaged, "expected.json"), "w") as handle:
+        json.dump(expected, handle, indent=1)
+
+
+def verify(args):
+    """Each damage fails its own line of the damaged read-back, whose undamaged line passed."""
+    with open(args.expected) as handle:
+        expected = json.load(handle)
+    with open(args.damaged_report) as handle:
+        damaged = handle.read()
+    with open(args.report) as handle:
+        undamaged = handle.read()
+    missed = 0
+    for pattern in expected["fail"]:
+        failing = re.search(rf"^FAIL {pattern}", damaged, re.M)
+        subject = pattern.split(".*")[0].split(r"\(")[0]
+        passing = re.search(rf"^PASS {subject}", undamaged, re.M)
+        if failing and passing:
+            print(f"ok   read-back fails: {failing.group(0)[5:100]}")
+        else:
+            missed += 1
+            print(f"MISS read-back {'does not fail' if not failing else 'failed before the damage too'}: {pattern}")
+    for pattern in expected["pass"]:
+        found = re.search(rf"^PASS {pattern}", damaged, re.M)
+        print(f"{'ok  ' if found else 'MISS'} read-back passes: {pattern}")
+        missed += not found
+    return 1 if missed else 0
 
 
 def grid(args):
@@ -167,10 +318,16 @@ def main():
     first.add_argument("--handoff", required=True)
     first.add_argument("--def", dest="def_path", required=True)
     first.add_argument("--damaged", required=True)
+    first.add_argument("--report", required=True, help="read-back report of the undamaged views")
+    first.add_argument("--ports", required=True, help="port slack table of the undamaged read-back")
+    check = commands.add_parser("verify")
+    check.add_argument("--expected", required=True, help="expected.json of the damaged folder")
+    check.add_argument("--report", required=True, help="read-back report of the undamaged views")
+    check.add_argument("--damaged-report", required=True)
     second = commands.add_parser("grid")
     second.add_argument("--grid", required=True, help="grid description of the DEF with extra straps")
     args = parser.parse_args()
-    damage(args) if args.command == "damage" else grid(args)
+    return {"damage": damage, "verify": verify, "grid": grid}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -382,7 +382,7 @@ def netlist_session(corner, mode, view, args, work):
 
 def liberty_session(corner, args, work, project):
     """The model alone with the budgets that the func session of the project's constraints measured."""
-    code, output, _ = project
+    output = project[1]
     clocks = {}
     for line in re.findall(r"^clock (.*)$", output, re.M):
         words = line.split()
@@ -497,10 +497,9 @@ def supply_pins(path):
 
 def judge_corner(findings, corner, args, sessions, model, ports, physical_only, table):
     for mode in args.modes:
-        for view in ("project",):
-            code, output, _ = sessions[(mode, view)]
-            findings.check(code == 0, f"{corner} {mode}: session with the project's constraints ran"
-                           + ("" if code == 0 else f": {last_error(output)}"))
+        code, output, _ = sessions[(mode, "project")]
+        findings.check(code == 0, f"{corner} {mode}: session with the project's constraints ran"
+                       + ("" if code == 0 else f": {last_error(output)}"))
     code, output, _ = sessions[(args.model_mode, "project")]
     if code != 0:
         return

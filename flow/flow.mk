@@ -341,11 +341,11 @@ handoff-package: handoff $(HANDOFF_IR) $(SIGNOFF_REPORT)
 	@head -n 3 $(HANDOFF)/MANIFEST.txt
 
 # The read-back must fail on a LEF without one pin, a GDS with a shape in the notch, a slow SPEF
-# without one loaded net, a slow functional SDC that sources the helper, and a slow model with
-# 8 ns of setup on one input and 50 ps of optimism at one output, each on a line that passed on
-# the undamaged views. The damaged model is a max/min pair with pg_pin supplies, which must read
-# and pass. The grid description must list straps added over part of the core as a region of
-# their own.
+# without one loaded net, a slow functional SDC that sources the helper and gives one input 2 ps
+# more budget, and a slow model with 8 ns of setup on one input and 50 ps of optimism at one
+# output, each on a line that passed on the undamaged views. The damaged model is a max/min pair
+# with pg_pin supplies, which must read and pass. The grid description must list straps added
+# over part of the core as a region of their own.
 HANDOFF_DAMAGED := $(FLOW_BUILD)/handoff_damaged
 handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	rm -rf $(HANDOFF_DAMAGED)

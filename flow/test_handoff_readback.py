@@ -3,7 +3,7 @@
 
 'damage' writes a hand-off folder in which the LEF has lost a pin, the GDS has a shape in the
 notch, the slow SPEF has lost the parasitics of one loaded net and the slow functional SDC
-sources the sign-off helper. The slow Liberty model becomes a max/min pair with VDD and VSS
+sources the sign-off helper and gives one input 2 ps more budget. The slow Liberty model becomes a max/min pair with VDD and VSS
 as pg_pin groups, whose max file asks 8 ns of setup on cad_last and is 50 ps optimistic at
 the setup of one output. The other files are links to the real ones. It also writes a copy of
 the final DEF with three pairs of TopMetal1 straps over part of the left half. 'verify' holds
@@ -215,16 +215,22 @@ def damage(args):
     print(f"slow SPEF without net {net}")
     expected["fail"].append(r"slow: SPEF annotates every loaded net")
 
-    # The functional constraints of the slow corner source the helper again
+    # The functional constraints of the slow corner source the helper again, and one input budget is 2 ps longer
     names = [name for name in (f"{TOP}_func_slow.sdc", f"{TOP}_func.sdc") if os.path.exists(os.path.join(args.handoff, name))]
     source, target = replace(names[0])
     with open(source) as handle:
         text = handle.read()
+    text, count = re.subn(r"^(set_input_delay .* -max )([\d.]+) ", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.002:g} ",
+                          text, count=1, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"{source}: no set_input_delay with -max")
     with open(target, "w") as handle:
         handle.write(f"source {HELPER}\n" + text)
-    print(f"{names[0]} that sources {HELPER}")
+    print(f"{names[0]} that sources {HELPER} and gives one set_input_delay -max 2 ps more")
     expected["fail"] += [rf"hand-off SDC {re.escape(names[0])} is plain SDC.*line 1 sources a file",
-                         rf"slow func: hand-off session sourced nothing.*sourced {re.escape(HELPER)}"]
+                         rf"slow func: hand-off session sourced nothing.*sourced {re.escape(HELPER)}",
+                         r"slow func: OpenSTA writes the same",
+                         r"slow func: the hand-off SDC gives the project's slack at every port within 1 ps"]
 
     # Slow model as a max/min pair with pg_pins, the max file damaged
     pair = [f"{TOP}_slow_max.lib", f"{TOP}_slow_min.lib"]

@@ -272,8 +272,10 @@ $(HANDOFF_SDC_WORK)/%.txt: $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK
 
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode).txt)
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK)/$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) \
-  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+# The read-back takes a corner's model as one file or as a _max/_min pair, by name
+HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) \
+  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 
 # Power grid description by query of the final DEF: strap regions, via stacks, macro grids and
 # supply pins, as JSON and CSV

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Reads every hand-off view back once in an open tool and holds it to the netlist and the DEF.
 
-LEF and GDS are read in KLayout, the Liberty models and the SPEF in OpenSTA, one session per view
-and corner. Every finding is printed as PASS or FAIL, and any FAIL, or anything that can't be
-read, exits 1. With 'manifest' it lists the hand-off folder with a checksum for every file.
+LEF and GDS are read in KLayout. OpenSTA reads the SPEF onto the netlist under the project's
+constraints and, in a traced session of its own, under the hand-off SDC, once per mode and
+corner, and each corner's Liberty model alone. Every finding is printed as PASS or FAIL, and any
+FAIL, or anything that can't be read, exits 1. With 'manifest' it lists the hand-off folder with a checksum for every file.
 """
 
 import argparse

@@ -691,6 +691,8 @@ def readback(args):
 DESCRIPTIONS = [
     (r"\.gds$", "layout with the SRAM macros merged"),
     (r"\.lef$", "abstract: L-shaped outline as obstructions, signal pins, supply pins on TopMetal2"),
+    (r"_physical\.v$", "physical netlist for LVS: every GDS instance, fill and antenna diodes included, "
+     "with VDD and VSS on every supply pin"),
     (r"\.v$", "gate netlist without physical-only cells (fill, antenna diodes)"),
     (r"_(func|shift)(?:_(slow|typ|fast))?\.sdc$",
      lambda mode, corner: f"constraints of the {mode} mode in plain SDC, " + (f"{corner} corner" if corner else "every corner")),

@@ -172,6 +172,15 @@ macros.
      - none
      - 0
      - none
+   * - B2
+     - ``5e5a84d``
+     - RTL simulation from a random start
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 14 of 50 seeds failed, then 50 passed
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

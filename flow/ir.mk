@@ -21,6 +21,12 @@ $(IR_VENV)/requirements.txt: flow/requirements.txt
 	$(IR_PYTHON) -m pip install --quiet --disable-pip-version-check -r flow/requirements.txt
 	cp flow/requirements.txt $@
 
+# Every map names its run and the commit of its layout. The commit is that of this checkout,
+# marked +changes when tracked files differ from it, unless IR_LAYOUT_COMMIT gives it. The run is
+# IR_RUN_NAME, else RUN, which make signoff passes down, else a local build at that commit.
+IR_LAYOUT_COMMIT ?= $(shell git rev-parse --short=7 HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+IR_RUN_NAME ?= $(RUN)
+
 ir-report: $(IR_VENV)/requirements.txt
 	$(IR_PYTHON) flow/ir_report.py report \
 	  --virus $(IR_VIRUS_RUN) --sustained $(IR_SUSTAINED_RUN) \
@@ -28,7 +34,19 @@ ir-report: $(IR_VENV)/requirements.txt
 	  --sustained-limits signoff/savory_edc_sustained.limits.toml \
 	  --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --rtl rtl/savory_edc.sv \
 	  $(if $(IR_HOT_VDD_MV),--hot-vdd-mv $(IR_HOT_VDD_MV)) $(if $(IR_HOT_VSS_MV),--hot-vss-mv $(IR_HOT_VSS_MV)) \
+	  --run-name "$(or $(IR_RUN_NAME),local build at $(IR_LAYOUT_COMMIT))" --layout-commit "$(IR_LAYOUT_COMMIT)" \
 	  --out $(IR_OUT)
+
+# The committed maps in doc/, redrawn from the released layout's sign-off runs. A committed
+# map must name a run that the run table lists, so there is no default name here.
+IR_DOC_MAPS := ir_virus_vdd ir_virus_vss ir_sustained_vdd ir_sustained_vss
+
+.PHONY: ir-doc-maps
+ir-doc-maps:
+	@test -n "$(IR_RUN_NAME)" || \
+	  { echo "ir-doc-maps needs the run that made the sign-off folders: IR_RUN_NAME=... or RUN=..."; exit 1; }
+	$(MAKE) --no-print-directory ir-report
+	$(foreach map,$(IR_DOC_MAPS),cp $(IR_OUT)/$(map).png doc/$(map).png;)
 
 ir-compare: $(IR_VENV)/requirements.txt
 	@test -n "$(IR_BEFORE)" -a -n "$(IR_AFTER)" || \
@@ -59,3 +77,4 @@ ir-whatif: $(FINAL_DEF) $(IR_WHATIF_RUN)/power/instances.tsv
 	done
 	$(FLOW_PYTHON) flow/ir_whatif.py --dir $(IR_WHATIF_OUT) --supply 1.2 --groups $(IR_WHATIF_GROUPS) \
 	  | tee $(IR_WHATIF_OUT)/summary.txt
+

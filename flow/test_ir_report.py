@@ -6,8 +6,10 @@ import json
 import math
 import os
 import shutil
+import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -107,6 +109,8 @@ endmodule
 """
 
 LIMITS = 'kind = "block"\n\n[limits]\nir_drop_pct = {}\n'
+RUN_NAME = "T1 made-up layout"
+LAYOUT_COMMIT = "0123abc+changes"
 
 
 def dbu(value):
@@ -245,12 +249,38 @@ def write_run(folder, cells, nets, scale, def_hash):
     (folder / "report.json").write_text(json.dumps({"figures": figures, "inputs": {"build/top.def": def_hash}}))
 
 
-def report_args(root, virus, sustained, out, layout_def="top.def"):
+def report_args(root, virus, sustained, out, layout_def="top.def", run_name=RUN_NAME, commit=LAYOUT_COMMIT):
     return ["report", "--virus", str(virus), "--sustained", str(sustained),
             "--virus-limits", str(root / "virus.limits.toml"),
             "--sustained-limits", str(root / "sustained.limits.toml"),
             "--def", str(root / layout_def), "--lef", str(root / "tech.lef"), "--lef", str(root / "cells.lef"),
-            "--rtl", str(root / "top.sv"), "--out", str(out)]
+            "--rtl", str(root / "top.sv"), "--run-name", run_name, "--layout-commit", commit, "--out", str(out)]
+
+
+def png_text(path):
+    """The text chunks of a PNG, by keyword."""
+    data = Path(path).read_bytes()
+    if data[:8] != b"\x89PNG\r\n\x1a\n":
+        return {}
+    found = {}
+    position = 8
+    while position + 8 <= len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        if kind == b"tEXt":
+            keyword, _, text = body.partition(b"\0")
+            found[keyword.decode("latin-1")] = text.decode("latin-1")
+        elif kind == b"zTXt":
+            keyword, _, rest = body.partition(b"\0")
+            found[keyword.decode("latin-1")] = zlib.decompress(rest[1:]).decode("latin-1")
+        elif kind == b"iTXt":
+            keyword, _, rest = body.partition(b"\0")
+            compressed, rest = rest[0], rest[2:]
+            _, _, rest = rest.partition(b"\0")
+            _, _, text = rest.partition(b"\0")
+            found[keyword.decode("latin-1")] = (zlib.decompress(text) if compressed else text).decode()
+        position += 12 + length
+    return found
 
 
 def run_report(arguments):
@@ -330,6 +360,11 @@ def main():
     cases.append(("other DEF than the runs read",
                   report_args(root, root / "virus", root / "sustained", root / "out_other", "other.def"), 1,
                   "the run read a DEF"))
+    cases.append(("no run name", report_args(root, root / "virus", root / "sustained", root / "out_unnamed",
+                                             run_name=" "), 1, "the run name is empty"))
+    cases.append(("layout commit that is no commit",
+                  report_args(root, root / "virus", root / "sustained", root / "out_commit", commit="HEAD"), 1,
+                  "'HEAD' is not a commit"))
     cases.append(("compare of two reports", ["compare", "--before", str(good), "--after", str(root / "given"),
                                              "--out", str(root / "compare.rst")], 0, "wrote"))
     cases.append(("compare with a folder that is no report", ["compare", "--before", str(root / "virus"), "--after",
@@ -366,6 +401,13 @@ def main():
     checks.append(("clock tree and unnamed cells as groups",
                    {"clock tree", "unnamed cells from synthesis"} <= units.keys()))
     checks.append(("four maps", len(list(good.glob("ir_*_v*.png"))) == 4))
+    captions = [png_text(path).get("Description", "") for path in sorted(good.glob("ir_*_v*.png"))]
+    checks.append(("each map's caption names the run and the layout commit",
+                   len(captions) == 4 and all(f"Run {RUN_NAME}, layout at commit {LAYOUT_COMMIT}," in caption
+                                              for caption in captions)))
+    checks.append(("the summary names the run and the layout commit",
+                   all(entry["run"] == RUN_NAME and entry["commit"] == LAYOUT_COMMIT
+                       for entry in summary["runs"].values())))
     checks.append(("window tables",
                    all((good / f"{workload}_windows.csv").is_file() for workload in ("virus", "sustained"))))
     for name, ok in checks:

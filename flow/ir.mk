@@ -1,4 +1,4 @@
-# Static IR drop report, hot spots and maps from the sign-off runs' ir and power folders
+# Reports from the sign-off run folders: IR drop, hot spots and maps, and the worst timing paths
 
 IR_VIRUS_RUN ?= build/signoff/savory_edc
 IR_SUSTAINED_RUN ?= build/signoff/savory_edc_sustained
@@ -78,3 +78,13 @@ ir-whatif: $(FINAL_DEF) $(IR_WHATIF_RUN)/power/instances.tsv
 	$(FLOW_PYTHON) flow/ir_whatif.py --dir $(IR_WHATIF_OUT) --supply 1.2 --groups $(IR_WHATIF_GROUPS) \
 	  | tee $(IR_WHATIF_OUT)/summary.txt
 
+# Worst setup and hold paths of a sign-off run, in both modes, as excerpts for its run record
+PATHS_RUN ?= build/signoff/savory_edc
+PATHS_SELFTEST := build/path_excerpt_selftest
+
+.PHONY: path-excerpt path-excerpt-selftest
+path-excerpt:
+	python3 flow/path_excerpt.py $(PATHS_RUN)
+
+path-excerpt-selftest:
+	python3 flow/test_path_excerpt.py $(PATHS_SELFTEST)

@@ -27,3 +27,6 @@ Causes and fixes:
   from a file that changed under the check. LVS passed on the next run (F2)
   with an unchanged GDS.
 - The record needs a run with ``--record``, which F2 made.
+
+The timing reports of F1 were not kept and its layout is gone, so its worst
+setup and hold paths can't be shown. Only the slacks above remain.

@@ -89,3 +89,155 @@ current density. The stricter antenna deck of the sign-off command's
 closing notes (the kit's antenna deck with diodes counted only where they
 are large enough) was run by hand on this run's GDS in KLayout, in 31
 minutes, and reported no marker.
+
+Worst paths
+-----------
+
+The run folder of F2 itself was not kept. A later full sign-off run on the
+same layout (DEF sha256 ``079e9b32...``, as in W1) stayed in the build until
+the release layout was rebuilt, and a copy of its timing folder was taken
+before that. Its slack equals the table above in every mode and corner, so
+its worst paths below are F2's. They were cut from its reports by ``make
+path-excerpt PATHS_RUN=build/signoff/f2_layout`` (``flow/path_excerpt.py``).
+The worst setup path in the functional mode starts at a line buffer macro,
+whose clock-to-output delay of 6.76 ns takes most of the period.
+
+Worst setup path, func mode, slow corner (slow_1p08V_125C), slack +0.562 ns, from ``build/signoff/f2_layout/timing/func/slow_1p08V_125C/setup.rpt`` (line 507, the worst of 20 paths in the report):
+
+::
+
+   Startpoint: u_linebuf_2.u_macro (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_frontend.line_word[64]$_DFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   95.9997    0.0931    0.0754    0.0754 ^ clk (in)
+                                           ... 9 rows left out
+                       0.1003    0.0057    1.5525 ^ u_linebuf_2.u_macro/A_CLK (RM_IHPSG13_1P_512x32_c2_bm_bist)
+        1    8.7392    0.0706    6.7618    8.3143 ^ u_linebuf_2.u_macro/A_DOUT[0] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+                                           ... 3 rows left out
+                       0.0513    0.0002    8.8047 ^ u_frontend.line_word[64]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                                           8.8047   data arrival time
+
+                                 8.3330    8.3330   clock clk (rise edge)
+                                 0.0000    8.3330   clock source latency
+        1   95.9997    0.0931    0.0682    8.4012 ^ clk (in)
+                                           ... 8 rows left out
+                       0.0772    0.0007    9.8750 ^ u_frontend.line_word[64]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.2500    9.6250   clock uncertainty
+                                 0.0596    9.6845   clock reconvergence pessimism
+                                -0.3179    9.3667   library setup time
+                                           9.3667   data required time
+   -------------------------------------------------------------------------------------
+                                           9.3667   data required time
+                                          -8.8047   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.5619   slack (MET)
+
+Worst hold path, func mode, fast corner (fast_1p32V_m40C), slack +0.088 ns, from ``build/signoff/f2_layout/timing/func/fast_1p32V_m40C/hold.rpt`` (line 243, the worst of 15 paths in the report):
+
+::
+
+   Startpoint: u_loader.bank_din[31]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_lane[3].u_bank.u_macro
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   81.3033    0.0300    0.0324    0.0324 ^ clk (in)
+                                           ... 9 rows left out
+                       0.0207    0.0019    0.6445 ^ u_loader.bank_din[31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2   13.2497    0.0468    0.1388    0.7832 ^ u_loader.bank_din[31]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                                           ... 2 rows left out
+                       0.0915    0.0004    1.0093 ^ g_lane[3].u_bank.u_macro/A_DIN[31] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                           1.0093   data arrival time
+
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   81.3033    0.0300    0.0359    0.0359 ^ clk (in)
+                                           ... 9 rows left out
+                       0.0324    0.0007    0.5573 ^ g_lane[3].u_bank.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                 0.0500    0.6073   clock uncertainty
+                                -0.0304    0.5769   clock reconvergence pessimism
+                                 0.3447    0.9217   library hold time
+                                           0.9217   data required time
+   -------------------------------------------------------------------------------------
+                                           0.9217   data required time
+                                          -1.0093   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0876   slack (MET)
+
+Worst setup path, shift mode, slow corner (slow_1p08V_125C), slack +2.313 ns, from ``build/signoff/f2_layout/timing/shift/slow_1p08V_125C/setup.rpt`` (line 1, the worst of 15 paths in the report):
+
+::
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_extractor.div_cx[5]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000 ^ input external delay
+        1    4.5981    0.0329    0.0117    0.0117 ^ rst_n (in)
+                                           ... 17 rows left out
+                       0.2803    0.0043    5.7245 ^ u_extractor.div_cx[5]$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                           5.7245   data arrival time
+
+                                 8.3330    8.3330   max_delay
+                                -0.2959    8.0371   library recovery time
+                                           8.0371   data required time
+   -------------------------------------------------------------------------------------
+                                           8.0371   data required time
+                                          -5.7245   data arrival time
+   -------------------------------------------------------------------------------------
+                                           2.3126   slack (MET)
+
+Worst hold path, shift mode, fast corner (fast_1p32V_m40C), slack +0.088 ns, from ``build/signoff/f2_layout/timing/shift/fast_1p32V_m40C/hold.rpt`` (line 1, the worst of 10 paths in the report):
+
+::
+
+   Startpoint: u_loader.bank_din[31]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_lane[3].u_bank.u_macro
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   81.3033    0.0300    0.0324    0.0324 ^ clk (in)
+                                           ... 9 rows left out
+                       0.0207    0.0019    0.6445 ^ u_loader.bank_din[31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2   13.2497    0.0468    0.1388    0.7833 ^ u_loader.bank_din[31]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                                           ... 2 rows left out
+                       0.0915    0.0004    1.0093 ^ g_lane[3].u_bank.u_macro/A_DIN[31] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                           1.0093   data arrival time
+
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   81.3033    0.0300    0.0359    0.0359 ^ clk (in)
+                                           ... 9 rows left out
+                       0.0324    0.0007    0.5573 ^ g_lane[3].u_bank.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                 0.0500    0.6073   clock uncertainty
+                                -0.0304    0.5769   clock reconvergence pessimism
+                                 0.3447    0.9217   library hold time
+                                           0.9217   data required time
+   -------------------------------------------------------------------------------------
+                                           0.9217   data required time
+                                          -1.0093   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0876   slack (MET)

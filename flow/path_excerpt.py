@@ -90,6 +90,7 @@ def parse_path(lines, first, path):
         slack = SLACK.match(line)
         if slack:
             found["slack"] = float(slack[1])
+            found["slack_text"] = slack[1] if slack[1].startswith("-") else f"+{slack[1]}"
             break
         if not set(line.strip()) == {"-"}:
             parse_row(line, f"{path} line {index}")
@@ -179,7 +180,7 @@ def main():
                 paths = read_report(report, path_type)
                 worst = min(paths, key=lambda found: found["slack"])
                 blocks += [f"Worst {check} path, {mode} mode, {role} corner ({corner.name}), slack "
-                           f"{worst['slack']:+.3f} ns, from ``{report}`` (line {worst['first_line']}, "
+                           f"{worst['slack_text']} ns, from ``{report}`` (line {worst['first_line']}, "
                            f"the worst of {len(paths)} paths in the report):", "", "::", ""]
                 blocks += [f"   {line}".rstrip() for line in excerpt(worst)]
                 blocks.append("")

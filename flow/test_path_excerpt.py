@@ -120,8 +120,8 @@ def main():
     record("worst path of each report", all(name in output for name in picked) and "u_b.near_reg" not in output,
            ", ".join(name for name in picked if name in output))
     record("report, corner and slack named",
-           f"timing/func/{CORNERS['setup']}/setup.rpt" in output and "slow corner (slow_1p08V_125C), slack +0.250 ns"
-           in output and "fast corner (fast_1p32V_m40C), slack +0.050 ns" in output, "in the lead-in of each block")
+           f"timing/func/{CORNERS['setup']}/setup.rpt" in output and "slow corner (slow_1p08V_125C), slack +0.2500 ns"
+           in output and "fast corner (fast_1p32V_m40C), slack +0.0500 ns" in output, "in the lead-in of each block")
     record("clock tree left out", "... 1 row left out" in output and "clkbuf_0_clk" not in output, "rows folded")
 
     damages = [("missing hold report", drop_report, "hold.rpt: missing"),

@@ -102,7 +102,7 @@ path-excerpt PATHS_RUN=build/signoff/f2_layout`` (``flow/path_excerpt.py``).
 The worst setup path in the functional mode starts at a line buffer macro,
 whose clock-to-output delay of 6.76 ns takes most of the period.
 
-Worst setup path, func mode, slow corner (slow_1p08V_125C), slack +0.562 ns, from ``build/signoff/f2_layout/timing/func/slow_1p08V_125C/setup.rpt`` (line 507, the worst of 20 paths in the report):
+Worst setup path, func mode, slow corner (slow_1p08V_125C), slack +0.5619 ns, from ``build/signoff/f2_layout/timing/func/slow_1p08V_125C/setup.rpt`` (line 507, the worst of 20 paths in the report):
 
 ::
 
@@ -139,7 +139,7 @@ Worst setup path, func mode, slow corner (slow_1p08V_125C), slack +0.562 ns, fro
    -------------------------------------------------------------------------------------
                                            0.5619   slack (MET)
 
-Worst hold path, func mode, fast corner (fast_1p32V_m40C), slack +0.088 ns, from ``build/signoff/f2_layout/timing/func/fast_1p32V_m40C/hold.rpt`` (line 243, the worst of 15 paths in the report):
+Worst hold path, func mode, fast corner (fast_1p32V_m40C), slack +0.0876 ns, from ``build/signoff/f2_layout/timing/func/fast_1p32V_m40C/hold.rpt`` (line 243, the worst of 15 paths in the report):
 
 ::
 
@@ -177,7 +177,7 @@ Worst hold path, func mode, fast corner (fast_1p32V_m40C), slack +0.088 ns, from
    -------------------------------------------------------------------------------------
                                            0.0876   slack (MET)
 
-Worst setup path, shift mode, slow corner (slow_1p08V_125C), slack +2.313 ns, from ``build/signoff/f2_layout/timing/shift/slow_1p08V_125C/setup.rpt`` (line 1, the worst of 15 paths in the report):
+Worst setup path, shift mode, slow corner (slow_1p08V_125C), slack +2.3126 ns, from ``build/signoff/f2_layout/timing/shift/slow_1p08V_125C/setup.rpt`` (line 1, the worst of 15 paths in the report):
 
 ::
 
@@ -204,7 +204,7 @@ Worst setup path, shift mode, slow corner (slow_1p08V_125C), slack +2.313 ns, fr
    -------------------------------------------------------------------------------------
                                            2.3126   slack (MET)
 
-Worst hold path, shift mode, fast corner (fast_1p32V_m40C), slack +0.088 ns, from ``build/signoff/f2_layout/timing/shift/fast_1p32V_m40C/hold.rpt`` (line 1, the worst of 10 paths in the report):
+Worst hold path, shift mode, fast corner (fast_1p32V_m40C), slack +0.0876 ns, from ``build/signoff/f2_layout/timing/shift/fast_1p32V_m40C/hold.rpt`` (line 1, the worst of 10 paths in the report):
 
 ::
 

@@ -96,8 +96,8 @@ Worst paths
 The run folder of F2 itself was not kept. A later full sign-off run on the
 same layout (DEF sha256 ``079e9b32...``, as in W1) stayed in the build until
 the release layout was rebuilt, and a copy of its timing folder was taken
-before that. Its slack equals the table above in every mode and corner, so
-its worst paths below are F2's. They were cut from its reports by ``make
+before that. It has every slack of the table above to the picosecond, so its
+worst paths below are F2's. They were cut from its reports by ``make
 path-excerpt PATHS_RUN=build/signoff/f2_layout`` (``flow/path_excerpt.py``).
 The worst setup path in the functional mode starts at a line buffer macro,
 whose clock-to-output delay of 6.76 ns takes most of the period.

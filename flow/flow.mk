@@ -211,18 +211,23 @@ $(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_
 .PHONY: timing
 timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
 
-# Liberty per corner, one corner per session, from the constraints without the ports'
-# driving cells, which the model would otherwise count into every arc
+# Liberty per corner, a max and a min view, one corner per session. The writer times the routed
+# netlist with its SPEF from the constraints without the ports' driving cells, and anchors its
+# tables at the drivers and loads of the full constraints.
 HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
 $(HANDOFF_MODEL_SDC): $(HANDOFF_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(FLOW_MIRROR)/timing_model.tcl
+$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) \
+    $(HANDOFF_SDC) $(FLOW_MIRROR)/liberty_model.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef MODEL_OUT=$@ CORNER=$* DESIGN=$(TOP) \
-	  timeout 1800 openroad -exit -no_init -threads 2 flow/timing_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(HANDOFF_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef CORNER=$* DESIGN=$(TOP) \
+	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib \
+	  timeout 1800 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
-	grep -q 'cell *( *"\?$(TOP)"\? *)' $@
+	grep '^anchor shift' $(FLOW_FINAL)/model_$*.log
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_max.lib
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_min.lib
 
 # Block LEF: the abstract's pins, and obstructions over the L alone
 $(HANDOFF)/$(TOP).lef: $(FINAL_DEF) $(FLOW_MIRROR)/abstract.tcl $(FLOW_MIRROR)/block_lef.py
@@ -246,7 +251,8 @@ $(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SDC) $(HANDOFF)/$(TOP)_shift.sdc \
-  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner)_max.lib $(HANDOFF)/$(TOP)_$(corner)_min.lib \
+    $(HANDOFF)/$(TOP)_$(corner).spef)
 
 # Power grid description by query of the final DEF: strap regions, via stacks, macro grids and
 # supply pins, as JSON and CSV

@@ -328,6 +328,33 @@ handoff-selftest: $(HANDOFF)/readback.txt $(HANDOFF_GRID)
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
+# Every port of the Liberty views against the netlist with its SPEF at every corner: the views'
+# slack may lie at most 20 ps above the netlist's, for setup and for hold. The self-test lowers
+# res_ready's setup at the slow corner by 50 ps and must see the comparison fail there.
+MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
+  --sdc $(HANDOFF_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
+  --jobs 3 --work $(3) --report $(4)
+MODEL_DAMAGED := $(FLOW_BUILD)/model_damaged
+
+$(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.py $(FLOW_MIRROR)/model_compare.tcl
+	rm -rf $(FLOW_FINAL)/model_compare
+	$(call MODEL_COMPARE,$(HANDOFF),$(LAYOUT_CORNERS),$(FLOW_FINAL)/model_compare,$@.tmp) \
+	  > $(FLOW_FINAL)/model_compare.log 2>&1 || { grep -E '^(FAIL|MODEL)' $(FLOW_FINAL)/model_compare.log; exit 1; }
+	grep -E '^MODEL' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: model-compare model-compare-selftest
+model-compare: $(FLOW_FINAL)/model_compare.txt
+
+model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
+	rm -rf $(MODEL_DAMAGED)
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
+	  --amount 0.05 --out $(MODEL_DAMAGED)/views
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
+	  > $(MODEL_DAMAGED)/compare.log 2>&1
+	grep '^FAIL slow result inputs setup: .*(res_ready)' $(MODEL_DAMAGED)/report.txt
+	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
+
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names
 integration-tables: $(HANDOFF)/$(TOP)_grid.json $(HANDOFF)/virus_windows.csv $(HANDOFF)/readback.txt
@@ -383,7 +410,7 @@ doc/layout.png: $(FINAL_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.
 # Run records in build/flow/records stay
 clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
-	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED)
+	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED) $(MODEL_DAMAGED)
 -include flow/ir.mk
 
 # The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border

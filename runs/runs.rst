@@ -172,6 +172,15 @@ macros.
      - none
      - 0
      - none
+   * - V1
+     - ``f3a2c03``
+     - Liberty max and min views of ``5e5a84d``, every port within 6 ps of the netlist
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -184,5 +184,12 @@ Open and unchecked
 - The views are exact only for the constraints' drivers and load. Other
   drivers get the slope of the ideal-ramp tables, which was not checked
   against the netlist.
+- The load axis of the output tables is wrong away from 0.020 pF. After
+  ``set_load`` on an output port whose net carries SPEF, the timer in the
+  writer's session kept the net at 0.0437 pF for any load up to 0.020 pF
+  and dropped the wire above it (0.0500 pF for a load of 0.05 pF at
+  ``pix_ready``), so the first three columns of every output table are
+  equal. A chip with other loads than 0.020 pF must not trust these
+  columns until the writer loads the outputs in another way.
 - The scan-shift mode is not modelled, and no sign-off run was made on these
   views.

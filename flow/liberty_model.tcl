@@ -213,14 +213,18 @@ if { [catch {
 
   # One timing update per grid point. S = period - slack - input delay is the setup value and
   # H = input delay - slack the hold value, both against the clock at the clock pin.
+  # The timer reduces each SPEF net once, with the port load it has at that moment, and keeps
+  # the reduction through later set_load commands. The SPEF is therefore read again after every
+  # change of the output load, so that each load sits at the port node behind the routed wire.
   set started [clock seconds]
   set measured {}
   set untimed_slack {}
-  foreach clock_slew $clock_slews {
-    foreach data_slew $data_slews load $loads {
+  foreach data_slew $data_slews load $loads {
+    set_load $load $timed_outputs
+    read_spef $::env(SPEF_IN)
+    foreach clock_slew $clock_slews {
       set_input_transition $clock_slew $clock_ports
       set_input_transition $data_slew $timed_inputs
-      set_load $load $timed_outputs
       foreach port $timed_inputs {
         set name [get_full_name $port]
         set pin [sta::get_port_pin $port]
@@ -261,6 +265,19 @@ if { [catch {
     }
   }
 
+  # Back to rows by clock transition
+  set rows [llength $clock_slews]
+  set columns [llength $data_slews]
+  dict for {key values} $measured {
+    set ordered {}
+    for { set row 0 } { $row < $rows } { incr row } {
+      for { set column 0 } { $column < $columns } { incr column } {
+        lappend ordered [lindex $values [expr { $column * $rows + $row }]]
+      }
+    }
+    dict set measured $key $ordered
+  }
+
   # Anchor at the constraints' drivers. The routed net behind a pin delays a real driver more
   # than the lumped pin capacitance does, and its slew reaches the first sinks sooner than an
   # ideal ramp through the same wires, while the user's timer derates neither the driver nor the
@@ -283,6 +300,10 @@ if { [catch {
   if { $sdc_load eq "" } {
     error "$::env(DRIVER_SDC): no set_load"
   }
+
+  # The anchor needs the constraints' load in each net's reduction as well
+  read_spef $::env(SPEF_IN)
+
   set driver_library [lindex $::env(CORNER_LIBS) 0]
   set driver_tables {}
   set lumped {}
@@ -361,8 +382,6 @@ if { [catch {
       dict lappend buses $bus $bit
     }
   }
-  set columns [llength $data_slews]
-
   foreach side {max min} {
     set path $::env(MODEL_[string toupper $side])
     set lines {}
@@ -374,6 +393,7 @@ if { [catch {
     lappend lines "   clock tree, wires from the pins and on-chip derates. They leave out the clock uncertainty,"
     lappend lines "   which the user's constraints add, and every path that starts and ends inside the block."
     lappend lines "   Pin capacitance is the whole net behind the pin, wires and sinks, from the SPEF."
+    lappend lines "   An output's load is what the user adds at the pin, beyond the routed wire to it."
     dict for {name reason} $untimed {
       set note "$name has no timing arc: $reason"
       if { [dict exists $untimed_slack $name] && ![string match held* $reason] } {

@@ -329,8 +329,10 @@ handoff-selftest: $(HANDOFF)/readback.txt $(HANDOFF_GRID)
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
 # Every port of the Liberty views against the netlist with its SPEF at every corner: the views'
-# slack may lie at most 20 ps above the netlist's, for setup and for hold. The self-test lowers
-# res_ready's setup at the slow corner by 50 ps and must see the comparison fail there.
+# slack may lie at most 20 ps above the netlist's, for setup and for hold, and at the outputs
+# again with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner
+# by 50 ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison
+# fail at both ports, pix_ready only at the higher load.
 MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
   --sdc $(HANDOFF_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
   --jobs 3 --work $(3) --report $(4)
@@ -350,10 +352,16 @@ model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
 	rm -rf $(MODEL_DAMAGED)
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
 	  --amount 0.05 --out $(MODEL_DAMAGED)/views
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/views --corner slow --port pix_ready \
+	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
 	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
 	  > $(MODEL_DAMAGED)/compare.log 2>&1
 	grep '^FAIL slow result inputs setup: .*(res_ready)' $(MODEL_DAMAGED)/report.txt
+	grep '^FAIL slow pixel outputs setup at 0.080 pF: .*(pix_ready)' $(MODEL_DAMAGED)/report.txt
+	grep '^PASS slow pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt
+	grep '^PASS slow pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt
 	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
+	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
 
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names

@@ -4,7 +4,8 @@
 For each corner, one OpenSTA session times the netlist with the hand-off constraints, and a second
 times the max and min views in a wrapper top with the constraints' drivers and loads and the same
 budgets. A port passes where the views' slack is at most BAR above the netlist's, for setup and
-for hold. With 'damage' it writes a copy of the views with one port's setup made optimistic.
+for hold. The outputs are compared again at each of LOADS, with a netlist session of its own per
+load. With 'damage' it writes a copy of the views with one port made optimistic.
 """
 
 import argparse
@@ -15,6 +16,7 @@ import subprocess
 import sys
 
 BAR = 0.020
+LOADS = (0.005, 0.08)
 SESSION_TIMEOUT = 1200
 
 
@@ -31,14 +33,22 @@ def run_sta(environment, log, script):
     return code, output
 
 
-def parse_ports(output):
+def parse_ports(output, tag="port"):
+    """Slacks by port, or by load and port for the 'loaded' lines of the views' session."""
     ports = {}
     for line in output.splitlines():
         words = line.split()
-        if words[:1] == ["port"]:
-            if len(words) != 7 or words[3] != "max" or words[5] != "min":
-                raise ValueError(f"unparsed line: {line}")
-            ports[words[1]] = {"direction": words[2], "max": number(words[4]), "min": number(words[6])}
+        if words[:1] != [tag]:
+            continue
+        if tag == "loaded":
+            load, words = float(words[1]), words[1:]
+        if len(words) != 7 or words[3] != "max" or words[5] != "min":
+            raise ValueError(f"unparsed line: {line}")
+        port = {"direction": words[2], "max": number(words[4]), "min": number(words[6])}
+        if tag == "loaded":
+            ports.setdefault(load, {})[words[1]] = port
+        else:
+            ports[words[1]] = port
     return ports
 
 
@@ -109,13 +119,21 @@ def corner_sessions(corner, args):
             "TMPDIR": os.environ.get("TMPDIR", "/tmp")}
     work = os.path.join(args.work, corner)
     os.makedirs(work, exist_ok=True)
-    code, output = run_sta(base | {
+    netlist_session = base | {
         "COMPARE_VIEW": "netlist", "COMPARE_NETLIST": args.netlist, "COMPARE_SDC": args.sdc,
         "COMPARE_SPEF": os.path.join(args.handoff, f"{args.top}_{corner}.spef"),
-    }, os.path.join(work, "netlist.log"), args.script)
+    }
+    code, output = run_sta(netlist_session, os.path.join(work, "netlist.log"), args.script)
     if code != 0:
         return {"error": f"netlist session: {last_error(output)}"}
     netlist = parse_ports(output)
+    netlist_loaded = {}
+    for load in LOADS:
+        code, loaded_output = run_sta(netlist_session | {"COMPARE_LOAD": f"{load}"},
+                                      os.path.join(work, f"netlist_{load}.log"), args.script)
+        if code != 0:
+            return {"error": f"netlist session at {load} pF: {last_error(loaded_output)}"}
+        netlist_loaded[load] = parse_ports(loaded_output)
     groups = model_constraints(os.path.join(work, "model.sdc"), output, args.sdc)
     wrapper(os.path.join(work, "model_top.v"), args.top, {name: port["direction"] for name, port in netlist.items()})
     code, output = run_sta(base | {
@@ -123,11 +141,13 @@ def corner_sessions(corner, args):
         "COMPARE_MODEL_SDC": os.path.join(work, "model.sdc"),
         "COMPARE_MAX": os.path.join(args.models, f"{args.top}_{corner}_max.lib"),
         "COMPARE_MIN": os.path.join(args.models, f"{args.top}_{corner}_min.lib"),
+        "COMPARE_LOADS": " ".join(f"{load}" for load in LOADS),
     }, os.path.join(work, "model.log"), args.script)
     if code != 0:
         return {"error": f"model session: {last_error(output)}"}
     warnings = [line for line in output.splitlines() if line.startswith(("Warning", "[WARNING"))]
-    return {"netlist": netlist, "model": parse_ports(output), "groups": groups, "warnings": warnings}
+    return {"netlist": netlist, "model": parse_ports(output), "groups": groups, "warnings": warnings,
+            "netlist_loaded": netlist_loaded, "model_loaded": parse_ports(output, "loaded")}
 
 
 def last_error(output):
@@ -144,29 +164,37 @@ def judge(corner, result, report):
     for warning in result["warnings"]:
         report.append(f"FAIL {corner}: the views' session warns: {warning}")
         failed += 1
-    for (name, direction), ports in result["groups"].items():
-        for side, check in (("max", "setup"), ("min", "hold")):
-            differences = []
-            for port in ports:
-                model = result["model"].get(port, {}).get(side)
-                netlist = result["netlist"].get(port, {}).get(side)
-                if model is None or netlist is None:
-                    report.append(f"FAIL {corner} {port} {check}: slack model {fmt(model)}, netlist {fmt(netlist)}")
-                    failed += 1
-                    continue
-                difference = model - netlist
-                differences.append((difference, port))
-                report.append(f"port {corner} {port} {check} model {model:+.3f} netlist {netlist:+.3f} "
-                              f"difference {difference * 1000:+.0f} ps")
-            if not differences:
+    comparisons = [("", result["model"], result["netlist"], None)]
+    for load in LOADS:
+        comparisons.append((f" at {load:.3f} pF", result["model_loaded"].get(load, {}),
+                            result["netlist_loaded"][load], "output"))
+    for where, models, netlists, only in comparisons:
+        for (name, direction), ports in result["groups"].items():
+            if only and direction != only:
                 continue
-            worst, worst_port = max(differences)
-            least, least_port = min(differences)
-            passed = worst <= BAR + 1e-9
-            failed += not passed
-            report.append(f"{'PASS' if passed else 'FAIL'} {corner} {name} {direction}s {check}: "
-                          f"model minus netlist at most {worst * 1000:+.0f} ps ({worst_port}), "
-                          f"at least {least * 1000:+.0f} ps ({least_port}), {len(differences)} ports")
+            for side, check in (("max", "setup"), ("min", "hold")):
+                differences = []
+                for port in ports:
+                    model = models.get(port, {}).get(side)
+                    netlist = netlists.get(port, {}).get(side)
+                    if model is None or netlist is None:
+                        report.append(f"FAIL {corner} {port} {check}{where}: slack model {fmt(model)}, "
+                                      f"netlist {fmt(netlist)}")
+                        failed += 1
+                        continue
+                    difference = model - netlist
+                    differences.append((difference, port))
+                    report.append(f"port {corner} {port} {check}{where} model {model:+.3f} netlist {netlist:+.3f} "
+                                  f"difference {difference * 1000:+.0f} ps")
+                if not differences:
+                    continue
+                worst, worst_port = max(differences)
+                least, least_port = min(differences)
+                passed = worst <= BAR + 1e-9
+                failed += not passed
+                report.append(f"{'PASS' if passed else 'FAIL'} {corner} {name} {direction}s {check}{where}: "
+                              f"model minus netlist at most {worst * 1000:+.0f} ps ({worst_port}), "
+                              f"at least {least * 1000:+.0f} ps ({least_port}), {len(differences)} ports")
     return failed
 
 
@@ -197,7 +225,11 @@ def check(args):
 
 
 def damage(args):
-    """Copies the views with every setup value of one port lowered by the given amount."""
+    """Copies the views with one port made optimistic in the max view.
+
+    An input gets every setup value lowered by the amount, an output the delay values of the
+    load columns above the given load.
+    """
     os.makedirs(args.out, exist_ok=True)
     for side in ("max", "min"):
         source = os.path.join(args.models, f"{args.top}_{args.corner}_{side}.lib")
@@ -208,19 +240,48 @@ def damage(args):
             if not match:
                 raise SystemExit(f"{source}: no pin {args.port}")
             block = match.group(2)
-            arcs = re.findall(r"timing \(\) \{.*?timing_type : setup_rising;.*?\n\s*\}\n\s*\}", block, re.S)
-            if not arcs:
-                raise SystemExit(f"{source}: pin {args.port} has no setup arc")
-            for arc in arcs:
-                lowered = re.sub(r"values \((.*?)\);", lambda values: "values (" + re.sub(
-                    r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) - args.amount:.5f}", values.group(1)) + ");",
-                    arc, flags=re.S)
-                block = block.replace(arc, lowered)
+            if "timing_type : rising_edge;" in block:
+                block, what = lower_delays(text, block, args), f"delay above {args.above} pF"
+            else:
+                block, what = lower_setup(block, args), "setup"
             text = text[:match.start(2)] + block + text[match.end(2):]
         with open(os.path.join(args.out, os.path.basename(source)), "w") as handle:
             handle.write(text)
-    print(f"{args.out}: {args.port} setup lowered by {args.amount} ns at {args.corner}")
+    print(f"{args.out}: {args.port} {what} lowered by {args.amount} ns at {args.corner}")
     return 0
+
+
+def lower_setup(block, args):
+    arcs = re.findall(r"timing \(\) \{.*?timing_type : setup_rising;.*?\n\s*\}\n\s*\}", block, re.S)
+    if not arcs:
+        raise SystemExit(f"{args.port} has no setup arc")
+    for arc in arcs:
+        lowered = re.sub(r"values \((.*?)\);", lambda values: "values (" + re.sub(
+            r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) - args.amount:.5f}", values.group(1)) + ");",
+            arc, flags=re.S)
+        block = block.replace(arc, lowered)
+    return block
+
+
+def lower_delays(text, block, args):
+    template = re.search(r'lu_table_template \(delay_table\) \{.*?index_2 \("([^"]+)"\);', text, re.S)
+    arc = re.search(r"timing \(\) \{.*?timing_type : rising_edge;.*?\n\s*\}\n\s*\}", block, re.S)
+    if not template or not arc:
+        raise SystemExit(f"{args.port} has no clock-to-output arc on a delay_table")
+    loads = [float(load) for load in template.group(1).split(",")]
+    if not any(load > args.above for load in loads):
+        raise SystemExit(f"no load column above {args.above} pF")
+
+    def lower_row(row):
+        values = [float(value) for value in row.group(1).split(",")]
+        if len(values) != len(loads):
+            raise SystemExit(f"{args.port}: a row of {len(values)} values for {len(loads)} loads")
+        return '"' + ", ".join(f"{value - args.amount if load > args.above else value:.5f}"
+                               for value, load in zip(values, loads)) + '"'
+
+    lowered = re.sub(r"cell_(rise|fall) \(delay_table\) \{\s*values \(.*?\);",
+                     lambda table: re.sub(r'"([^"]*)"', lower_row, table.group(0)), arc.group(0), flags=re.S)
+    return block.replace(arc.group(0), lowered)
 
 
 def main():
@@ -238,12 +299,13 @@ def main():
     checking.add_argument("--jobs", type=int, default=3)
     checking.add_argument("--work", required=True)
     checking.add_argument("--report", required=True)
-    damaging = commands.add_parser("damage", help="write views with one port's setup made optimistic")
+    damaging = commands.add_parser("damage", help="write views with one port made optimistic")
     damaging.add_argument("--models", required=True)
     damaging.add_argument("--top", default="savory_edc")
     damaging.add_argument("--corner", required=True)
     damaging.add_argument("--port", required=True)
     damaging.add_argument("--amount", type=float, default=0.05)
+    damaging.add_argument("--above", type=float, default=0.0, help="an output's load columns above this load, pF")
     damaging.add_argument("--out", required=True)
     args = parser.parse_args()
     return check(args) if args.command == "check" else damage(args)

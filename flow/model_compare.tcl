@@ -1,6 +1,6 @@
 # Slack at every port of the block at one corner: the netlist with its SPEF, or the Liberty views in a wrapper
 
-proc port_slacks { ports } {
+proc port_slacks { ports { tag port } } {
   foreach port $ports {
     set pin [sta::get_port_pin $port]
     set slacks {}
@@ -8,7 +8,7 @@ proc port_slacks { ports } {
       set slack [get_property $pin slack_$side]
       lappend slacks $side [expr { [string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none" }]
     }
-    puts "port [get_full_name $port] [get_property $port direction] [join $slacks]"
+    puts "$tag [get_full_name $port] [get_property $port direction] [join $slacks]"
   }
 }
 
@@ -24,6 +24,13 @@ if { [catch {
       set ::clock_tree_built 1
       read_sdc $::env(COMPARE_SDC)
       set_propagated_clock [all_clocks]
+
+      # Another output load needs the SPEF read again. The timer reduces each SPEF net once, with
+      # the port load of that moment, and the constraints have already timed the design at theirs.
+      if { [info exists ::env(COMPARE_LOAD)] } {
+        set_load $::env(COMPARE_LOAD) [all_outputs]
+        read_spef $::env(COMPARE_SPEF)
+      }
 
       # Reference register of each clock, whose early and late arrival the budgets count from
       foreach { clock setup } [list clk $core_setup_uncertainty reg_clk $register_setup_uncertainty] {
@@ -62,6 +69,12 @@ if { [catch {
       link_design model_top
       read_sdc $::env(COMPARE_MODEL_SDC)
       port_slacks [concat [all_inputs] [all_outputs]]
+
+      # Further loads on the outputs
+      foreach load $::env(COMPARE_LOADS) {
+        set_load $load [all_outputs]
+        port_slacks [all_outputs] "loaded $load"
+      }
     }
     default {
       error "COMPARE_VIEW must be netlist or model"

@@ -168,6 +168,156 @@ setup (``reg_addr[2]`` at the slow corner) and none below it for hold. That
 port and ``scan_in[6]`` are the only ones more than 1 ps off, by up to 6 ps
 in opposite directions for setup and hold, and the cause was not found.
 
+Load axis of the output tables
+------------------------------
+
+The earlier views were right only at the constraints' 0.020 pF. Their
+clock-to-output tables had three equal columns (0.002, 0.01 and 0.02 pF)
+and two without the routed wire (0.05 and 0.12 pF), so a chip with another
+load on an output read the wrong delay.
+
+Cause
+~~~~~
+
+We followed ``pix_ready`` at the slow corner in a session of the writer
+(DEF, SPEF, the writer's constraints). The SPEF has the port as a node of
+the net, with a ``*CAP`` entry of 3.1e-5 pF and a 0.30 ohm resistor from the
+last wire node, and the whole net is 0.0237 pF. The port is driven by
+``output5460`` (``sg13g2_buf_1``). The constraints' ``set_load 0.020`` was
+in place at the first timing update, and the timer reduced the net then, so
+its pi model already holds the 0.020 pF (``report_dcalc`` at a load of
+0.005 pF still reports ``C2=0.00743 Rpi=0.11352 C1=0.03624``, 0.0437 pF in
+all). A later ``set_load`` changes the pin's share of the net but not the
+reduction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``set_load`` at the port (pF)
+     - Net in ``report_net`` (pF)
+     - Arrival at the port, rise (ns)
+     - Slew at the port, rise (ns)
+   * - 0.002, 0.005, 0.01, 0.02
+     - 0.0437
+     - 3.8969
+     - 0.2864
+   * - 0.05
+     - 0.0500, no wire
+     - 3.9233
+     - 0.3302
+   * - 0.08
+     - 0.0800, no wire
+     - 4.0591
+     - 0.5153
+   * - 0.12
+     - 0.1200, no wire
+     - 4.2415
+     - 0.7641
+
+Once the load is larger than the reduced net, the timer drops the pi model
+and drives the load as a lumped capacitance. ``set_load -pin_load`` gives the
+same figures, ``set_load -wire_load`` is ignored on a net with SPEF (0.0437 pF
+for every value), and a change of the delay calculator does not rebuild the
+reduction either. Reading the SPEF again after ``set_load`` does. With 0.005
+pF the net is then 0.0287 pF, and the port sees 3.8282 ns with a 0.1967 ns
+slew. With 0.08 pF it is 0.1037 pF, 4.1712 ns and 0.6581 ns. A fresh session
+that sets the load before its first timing update gives the same figures to
+the fifth digit.
+
+The comparison's netlist session has the same hazard in a stronger form. The
+hand-off constraints call ``at_mean_arrival``, so the design is timed, and
+every net reduced, while the constraints are read. A first netlist session
+that only added ``set_load`` after them gave the slack of 0.020 pF at 0.005
+pF and the wireless figure at 0.08 pF, and agreed with the broken views.
+
+Fix
+~~~
+
+The writer now steps through the five loads in the outer loop. It sets the
+load on every timed output and reads the SPEF again before the four clock
+transitions of that load are timed, and it reads the SPEF once more after
+the constraints' drivers and load are set for the anchor. The tables are
+reordered to rows by clock transition before they are written. The 0.020 pF
+column and the anchor shifts did not change, and the shifts stay constant
+along the load axis, so each output table keeps the slope of the routed
+netlist. For ``pix_ready`` (slow, max view, 0.03 ns clock transition) the
+rise delays are now 3.815, 3.852, 3.898, 4.035 and 4.356 ns across the five
+loads, against 3.898, 3.898, 3.898, 3.924 and 4.242 ns before. The views'
+header says that an output's load is what the user adds beyond the routed
+wire.
+
+``model_compare.py`` adds a netlist session per corner for each of 0.005 and
+0.08 pF. It sets the load on every output after the constraints and reads
+the SPEF again. The views' session times the outputs at the same loads, and
+the 20 ps bar applies there too. The self-test also lowers the delays of
+``pix_ready`` by 50 ps in the slow max view's columns above 0.020 pF, and must
+see that port fail at 0.08 pF and pass at 0.020 and 0.005 pF.
+
+Results
+~~~~~~~
+
+Worst slack through the views less slack through the netlist with the same
+load on every output, in ps, setup / hold, over all timed outputs (108 per
+corner). Before is the earlier views, copied to
+``/var/cache/savory-build-h6/loadaxis/old_views`` and compared with the
+comparison of ``9415ee2``. After is the run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Load (pF)
+     - Before
+     - After
+   * - slow
+     - 0.005
+     - -38 / +68
+     - +1 / 0
+   * - slow
+     - 0.08
+     - +201 / -5
+     - 0 / +1
+   * - typ
+     - 0.005
+     - -25 / +42
+     - +1 / 0
+   * - typ
+     - 0.08
+     - +124 / -3
+     - +1 / +1
+   * - fast
+     - 0.005
+     - -17 / +27
+     - +1 / 0
+   * - fast
+     - 0.08
+     - +77 / -2
+     - +1 / +1
+
+The earlier views failed in 33 interface checks at the three corners, for
+example::
+
+    FAIL slow pixel outputs hold at 0.005 pF: model minus netlist at most +53 ps (pix_ready), ...
+    FAIL slow scan outputs setup at 0.080 pF: model minus netlist at most +201 ps (scan_out[2]), ...
+
+A small load was read optimistic for hold and a large one optimistic for
+setup, as the equal and wireless columns predict. After the fix every
+output is within 2 ps of the netlist at both loads, in either direction,
+and the 0.020 pF figures of every port are those of the earlier views.
+
+Run: in the worktree at ``9415ee2`` with the build folder
+``/var/cache/savory-build-h6``, ``make -j3`` of the six views with ``-o`` on
+the final DEF, netlist, GDS, SPEFs and constraints (so that synthesis and the
+layout were not redone), then ``make model-compare`` and ``make
+model-compare-selftest`` with the same ``-o`` list. The views took 276 s
+for the three corners side by side at one thread each, the comparison 161 s
+and the self-test 126 s. The self-test reported::
+
+    FAIL slow result inputs setup: model minus netlist at most +50 ps (res_ready), ...
+    FAIL slow pixel outputs setup at 0.080 pF: model minus netlist at most +50 ps (pix_ready), ...
+    PASS slow pixel outputs setup: model minus netlist at most +0 ps (pix_ready), ...
+    PASS slow pixel outputs setup at 0.005 pF: model minus netlist at most +0 ps (pix_ready), ...
+
 Open and unchecked
 ------------------
 
@@ -181,15 +331,15 @@ Open and unchecked
   does the reverse, so the read-back reads every output pessimistic by the
   reference register's spread (160 ps on ``clk`` and 33 ps on ``reg_clk`` at
   the slow corner).
-- The views are exact only for the constraints' drivers and load. Other
-  drivers get the slope of the ideal-ramp tables, which was not checked
-  against the netlist.
-- The load axis of the output tables is wrong away from 0.020 pF. After
-  ``set_load`` on an output port whose net carries SPEF, the timer in the
-  writer's session kept the net at 0.0437 pF for any load up to 0.020 pF
-  and dropped the wire above it (0.0500 pF for a load of 0.05 pF at
-  ``pix_ready``), so the first three columns of every output table are
-  equal. A chip with other loads than 0.020 pF must not trust these
-  columns until the writer loads the outputs in another way.
+- The views are exact only for the constraints' drivers on the inputs and
+  clocks. Other drivers get the slope of the ideal-ramp tables, which was
+  not checked against the netlist.
+- The load axis is checked at 0.005 and 0.08 pF only, with the same load on
+  every output. The 0.12 pF column, loads above it (the views allow up to
+  0.12 pF) and the output transition tables are not compared on their own.
+- The comparison's netlist sessions at the extra loads use the same
+  workaround as the writer (the SPEF read again after ``set_load``). It was
+  held against a session that sets the load before its first timing update
+  only at ``pix_ready`` at the slow corner.
 - The scan-shift mode is not modelled, and no sign-off run was made on these
   views.

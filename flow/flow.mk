@@ -211,18 +211,23 @@ $(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_
 .PHONY: timing
 timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
 
-# Liberty per corner, one corner per session, from the constraints without the ports'
-# driving cells, which the model would otherwise count into every arc
+# Liberty per corner, a max and a min view, one corner per session. The writer times the routed
+# netlist with its SPEF from the constraints without the ports' driving cells, and anchors its
+# tables at the drivers and loads of the full constraints.
 HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
 $(HANDOFF_MODEL_SDC): $(FUNC_LAYOUT_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(FLOW_MIRROR)/timing_model.tcl
+$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) \
+    $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef MODEL_OUT=$@ CORNER=$* DESIGN=$(TOP) \
-	  timeout 1800 openroad -exit -no_init -threads 2 flow/timing_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef CORNER=$* DESIGN=$(TOP) \
+	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib \
+	  timeout 1800 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
-	grep -q 'cell *( *"\?$(TOP)"\? *)' $@
+	grep '^anchor shift' $(FLOW_FINAL)/model_$*.log
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_max.lib
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_min.lib
 
 # Block LEF: the abstract's pins, and obstructions over the L alone
 $(HANDOFF)/$(TOP).lef: $(FINAL_DEF) $(FLOW_MIRROR)/abstract.tcl $(FLOW_MIRROR)/block_lef.py
@@ -272,8 +277,8 @@ $(HANDOFF_SDC_WORK)/%.txt: $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK
 
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode).txt)
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK)/$(mode)_$(corner).sdc))
-# The read-back takes a corner's model as one file or as a _max/_min pair, by name
-HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+# A max and a min Liberty view per corner, which the read-back takes as a pair by name
+HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner)_max.lib $(HANDOFF)/$(TOP)_$(corner)_min.lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) \
   $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 
@@ -361,6 +366,41 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
+# Every port of the Liberty views against the netlist with its SPEF at every corner: the views'
+# slack may lie at most 20 ps above the netlist's, for setup and for hold, and at the outputs
+# again with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner
+# by 50 ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison
+# fail at both ports, pix_ready only at the higher load.
+MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
+  --sdc $(FUNC_LAYOUT_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
+  --jobs 3 --work $(3) --report $(4)
+MODEL_DAMAGED := $(FLOW_BUILD)/model_damaged
+
+$(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.py $(FLOW_MIRROR)/model_compare.tcl
+	rm -rf $(FLOW_FINAL)/model_compare
+	$(call MODEL_COMPARE,$(HANDOFF),$(LAYOUT_CORNERS),$(FLOW_FINAL)/model_compare,$@.tmp) \
+	  > $(FLOW_FINAL)/model_compare.log 2>&1 || { grep -E '^(FAIL|MODEL)' $(FLOW_FINAL)/model_compare.log; exit 1; }
+	grep -E '^MODEL' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: model-compare model-compare-selftest
+model-compare: $(FLOW_FINAL)/model_compare.txt
+
+model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
+	rm -rf $(MODEL_DAMAGED)
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
+	  --amount 0.05 --out $(MODEL_DAMAGED)/views
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/views --corner slow --port pix_ready \
+	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
+	  > $(MODEL_DAMAGED)/compare.log 2>&1
+	grep '^FAIL slow result inputs setup: .*(res_ready)' $(MODEL_DAMAGED)/report.txt
+	grep '^FAIL slow pixel outputs setup at 0.080 pF: .*(pix_ready)' $(MODEL_DAMAGED)/report.txt
+	grep '^PASS slow pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt
+	grep '^PASS slow pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt
+	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
+	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
+
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names
 integration-tables: $(HANDOFF)/$(TOP)_grid.json $(HANDOFF)/virus_windows.csv $(HANDOFF)/readback.txt
@@ -416,7 +456,7 @@ doc/layout.png: $(FINAL_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.
 # Run records in build/flow/records stay
 clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
-	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED)
+	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED) $(MODEL_DAMAGED)
 -include flow/ir.mk
 include flow/physical.mk
 

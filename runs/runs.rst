@@ -182,7 +182,7 @@ macros.
      - none
      - 366,227 instances, equal to the GDS
    * - B2
-     - ``5e5a84d``
+     - ``f3a2c03``
      - RTL simulation from a random start
      - none
      - none
@@ -190,6 +190,15 @@ macros.
      - none
      - none
      - 14 of 50 seeds failed, then 50 passed
+   * - V2
+     - ``f3a2c03``
+     - Liberty max and min views of the F3 layout, every port within 6 ps of the netlist
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

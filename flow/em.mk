@@ -1,0 +1,16 @@
+# Current density in the supply grid, from the sign-off run's power-grid analysis
+
+EM_RUN ?= build/signoff/savory_edc
+EM_OUT ?= build/flow/em
+EM_SELFTEST := build/em_selftest
+EM_INPUTS = --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --limits flow/em_limits.toml
+
+.PHONY: em-report em-report-selftest
+
+em-report:
+	$(FLOW_PYTHON) flow/em_report.py --run $(EM_RUN) $(EM_INPUTS) --out $(EM_OUT)
+
+# The report must fail on damaged copies of the run and the limits
+em-report-selftest:
+	rm -rf $(EM_SELFTEST)
+	$(FLOW_PYTHON) flow/test_em_report.py --run $(EM_RUN) $(EM_INPUTS) --out $(EM_SELFTEST)

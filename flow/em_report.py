@@ -573,7 +573,9 @@ class Rail:
         # Lines
         self.metal = []
         self.kinds = collections.Counter()
+        self.via_peaks = collections.defaultdict(float)
         arrays = collections.defaultdict(float)
+        largest = collections.defaultdict(float)
         resistors = collections.Counter()
         for segment in segments:
             for layer in (segment.layer0, segment.layer1):
@@ -585,6 +587,7 @@ class Rail:
                 site = self.find_site(cut, segment)
                 arrays[site] += segment.amps
                 resistors[site] += 1
+                largest[site] = max(largest[site], segment.amps)
                 self.kinds["via"] += 1
                 continue
             kind, width = conductor(layout, segment.layer0, segment)
@@ -601,6 +604,9 @@ class Rail:
             cut = layout.vias[via]["cut"]
             cuts = layout.vias[via]["cuts"]
             current = amps * 1e3 * limits.margin
+            # An array that the solver keeps as one resistor has all its cuts in it
+            single = largest[site] / (cuts if resistors[site] == 1 else 1)
+            self.via_peaks[cut] = max(self.via_peaks[cut], single)
             self.vias.append(Finding("via", net, cut, via, current, None, cuts, current / cuts, "mA/cut",
                                      limits.cut_ma(cut) * cuts, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2,
                                      f"{resistors[site]} resistors"))
@@ -746,6 +752,14 @@ def write_report(args, run_label, layout, lef, limits, rails, pins, clocks, tota
                      f"{finding.limit_ma / finding.cuts:.3f}", f"{finding.fraction:.3f}",
                      f"({finding.x_um:.2f}, {finding.y_um:.2f})", finding.kind]
                     for finding in worst_by_layer(vias, carrying)])
+    lines += ["", "Bound per cut layer if the largest resistor of an array of several stood for one cut", ""]
+    rows = []
+    for layer in carrying:
+        peak = max((rail.via_peaks[layer] for rail in rails if layer in rail.via_peaks), default=None)
+        if peak is not None:
+            current = peak * 1e3 * limits.margin
+            rows.append([layer, f"{current:.4f}", f"{current / limits.cut_ma(layer):.3f}"])
+    lines += table(["Layer", "mA per cut", "Fraction"], rows)
 
     ranked = sorted(clocks, key=lambda finding: -finding.fraction)
     lines += ["", f"Metal1 rails along the {len(clocks)} clock drivers, worst {min(CLOCK_LIST, len(ranked))}", ""]

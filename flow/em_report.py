@@ -173,6 +173,11 @@ def place(orient, width, height, x, y, box):
 
 # DEF
 
+# A pin's shapes turn about its own origin: x' = a x + b y, y' = c x + d y
+TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1),
+         "W": (0, -1, 1, 0), "E": (0, 1, -1, 0), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
 def section(text, name, path, needed=True):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
     if not match and needed:
@@ -397,22 +402,24 @@ class Def:
             if not net or net[1] not in nets:
                 continue
             for port in re.split(r"\+\s*PORT\b", chunk):
-                shape = re.search(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+                shapes = re.findall(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                    port)
                 spot = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
-                if not shape and not spot:
+                if not shapes and not spot:
                     continue
-                if not shape or not spot:
+                if not shapes or not spot:
                     raise InputError(f"{self.path}: cannot parse a port of pin {net[1]}")
-                x0, y0, x1, y1 = (self.nm(value) for value in shape.groups()[1:])
-                box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-                width, height = box[2] - box[0], box[3] - box[1]
-                box = place(spot[3], width, height, self.nm(spot[1]), self.nm(spot[2]),
-                            (0, 0, width, height))
-                # DEF pin shapes are relative to the pin's origin, so put the origin back
-                shift = place(spot[3], 0, 0, 0, 0, (min(x0, x1), min(y0, y1), min(x0, x1), min(y0, y1)))
-                box = (box[0] + shift[0], box[1] + shift[1], box[2] + shift[0], box[3] + shift[1])
-                pins[net[1]].append({"layer": shape[1], "box": box, "name": self.pin_name(box)})
-                self.shapes.add(shape[1], Shape(box, "pin", f"{net[1]} pin"))
+                turn = TURNS.get(spot[3])
+                if turn is None:
+                    raise InputError(f"{self.path}: pin {net[1]} has orientation {spot[3]}")
+                for layer, *corners in shapes:
+                    corners = [(turn[0] * int(x) + turn[1] * int(y), turn[2] * int(x) + turn[3] * int(y))
+                               for x, y in (corners[0:2], corners[2:4])]
+                    xs = [self.nm(int(spot[1]) + x) for x, _ in corners]
+                    ys = [self.nm(int(spot[2]) + y) for _, y in corners]
+                    box = (min(xs), min(ys), max(xs), max(ys))
+                    pins[net[1]].append({"layer": layer, "box": box, "name": self.pin_name(box)})
+                    self.shapes.add(layer, Shape(box, "pin", f"{net[1]} pin"))
         for net, found in pins.items():
             if not found:
                 raise InputError(f"{self.path}: supply net {net} has no pin")
@@ -512,6 +519,7 @@ class Finding:
         self.x_um = um(x_nm)
         self.y_um = um(y_nm)
         self.detail = detail
+        self.span = None
 
     def row(self):
         return {"section": self.section, "net": self.net, "layer": self.layer, "kind": self.kind,
@@ -570,7 +578,7 @@ class Rail:
                 for by in range(box[1] // BUCKET_NM, box[3] // BUCKET_NM + 1):
                     self.site_buckets[cut, bx, by].append(index)
 
-        # Lines
+        # Resistors
         self.metal = []
         self.kinds = collections.Counter()
         self.via_peaks = collections.defaultdict(float)
@@ -593,9 +601,11 @@ class Rail:
             kind, width = conductor(layout, segment.layer0, segment)
             self.kinds[kind] += 1
             current = segment.amps * 1e3 * limits.margin
-            self.metal.append(Finding("metal", net, segment.layer0, kind, current, um(width), None,
-                                      current / um(width), "mA/um", limits.metal_ma(segment.layer0, um(width)),
-                                      (segment.x0 + segment.x1) // 2, (segment.y0 + segment.y1) // 2, ""))
+            finding = Finding("metal", net, segment.layer0, kind, current, um(width), None, current / um(width),
+                              "mA/um", limits.metal_ma(segment.layer0, um(width)),
+                              (segment.x0 + segment.x1) // 2, (segment.y0 + segment.y1) // 2, "")
+            finding.span = (min(segment.x0, segment.x1), max(segment.x0, segment.x1))
+            self.metal.append(finding)
 
         # Via arrays, with the current shared evenly over the cuts
         self.vias = []
@@ -671,7 +681,7 @@ def clock_rail_findings(layout, rails):
         worst = None
         for height in (y0, y1):
             for finding in by_height.get(height, ()):
-                if x0 <= finding.x_um * 1000 <= x1 and (worst is None or finding.fraction > worst.fraction):
+                if finding.span[0] < x1 and finding.span[1] > x0 and (worst is None or finding.fraction > worst.fraction):
                     worst = finding
         if worst is None:
             raise InputError(f"no Metal1 rail resistor of the analysis runs along clock driver {name}")

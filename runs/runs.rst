@@ -172,6 +172,15 @@ macros.
      - none
      - 0
      - none
+   * - E1
+     - ``5e5a84d``
+     - current density of the grid from F3's layout
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - worst line 0.485 of its limit
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -4,8 +4,8 @@ E1: current density in the grid
 Run: ``make em-report`` and ``make em-report-selftest`` with ``EM_RUN`` set
 to the sign-off run of the layout at ``5e5a84d`` (DEF sha256 4752563e7d8a,
 the layout of F3). The report read that run's ``ir/VDD.current.csv`` and
-``ir/VSS.current.csv``, 340,664 and 335,807 resistors. It took 65 s, and
-the self-test 2 minutes 34 s on two processes.
+``ir/VSS.current.csv``, 340,664 and 335,807 resistors. The report was at
+``488b149``. It took 66 s, and the self-test 3 minutes on two processes.
 
 Result: no line, via array or pin is over its limit at 1.25 times the
 virus load and 125 C. The closest is a Metal5 stripe of bank 3 at half its

@@ -186,12 +186,11 @@ def section(text, name, path, needed=True):
 
 
 class Shape:
-    __slots__ = ("box", "kind", "label")
+    __slots__ = ("box", "kind")
 
-    def __init__(self, box, kind, label):
+    def __init__(self, box, kind):
         self.box = box
         self.kind = kind
-        self.label = label
 
 
 class ShapeIndex:
@@ -325,10 +324,10 @@ class Def:
     def add_pin_shapes(self, instance, kind):
         master = self.lef.masters[instance["master"]]
         width, height = master["size"]
-        for pin, entry in master["pins"].items():
+        for entry in master["pins"].values():
             for layer, *box in entry["rects"]:
                 placed = place(instance["orient"], width, height, instance["x"], instance["y"], box)
-                self.shapes.add(layer, Shape(placed, kind, f"{instance['name']} {pin}"))
+                self.shapes.add(layer, Shape(placed, kind))
 
     def add_cell_pins_near(self, x, y):
         """Cell pin shapes are indexed only where a resistor needs them, because there are millions."""
@@ -381,7 +380,7 @@ class Def:
                     if via_layer == definition["cut"]:
                         self.sites[net].append((placed, via))
                     else:
-                        self.shapes.add(via_layer, Shape(placed, "via pad", via))
+                        self.shapes.add(via_layer, Shape(placed, "via pad"))
                 continue
             new = (point[0] if x == "*" else self.nm(x), point[1] if y == "*" else self.nm(y)) \
                 if point else (self.nm(x), self.nm(y))
@@ -392,7 +391,7 @@ class Def:
                     box = (min(point[0], new[0]), point[1] - half, max(point[0], new[0]), point[1] + half)
                 else:
                     box = (point[0] - half, min(point[1], new[1]), point[0] + half, max(point[1], new[1]))
-                self.shapes.add(layer, Shape(box, kind, f"{kind} {um(2 * half):g} um"))
+                self.shapes.add(layer, Shape(box, kind))
             point = new
 
     def read_pins(self, text, nets):
@@ -419,7 +418,7 @@ class Def:
                     ys = [self.nm(int(spot[2]) + y) for _, y in corners]
                     box = (min(xs), min(ys), max(xs), max(ys))
                     pins[net[1]].append({"layer": layer, "box": box, "name": self.pin_name(box)})
-                    self.shapes.add(layer, Shape(box, "pin", f"{net[1]} pin"))
+                    self.shapes.add(layer, Shape(box, "pin"))
         for net, found in pins.items():
             if not found:
                 raise InputError(f"{self.path}: supply net {net} has no pin")

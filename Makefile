@@ -70,9 +70,11 @@ signoff: synth
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory timing clock-skew clock-skew-selftest handoff
+	$(MAKE) --no-print-directory model-compare model-compare-selftest
 	$(MAKE) --no-print-directory checks checks-selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/savory_edc -j $(THREADS)
 	$(SIGNOFF) run signoff/savory_edc_sustained.toml --only bench,power,ir,goals \
 	  --out build/signoff/savory_edc_sustained -j $(THREADS)
 	$(MAKE) --no-print-directory ir-report ir-report-selftest
+	$(MAKE) --no-print-directory em-report em-report-selftest path-excerpt-selftest
 	$(MAKE) --no-print-directory handoff-package handoff-selftest

@@ -69,7 +69,7 @@ ci-layout: synth
 signoff: synth
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory timing clock-skew clock-skew-selftest handoff
+	$(MAKE) --no-print-directory -j 3 timing clock-skew clock-skew-selftest handoff
 	$(MAKE) --no-print-directory model-compare model-compare-selftest
 	$(MAKE) --no-print-directory checks checks-selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/savory_edc -j $(THREADS)

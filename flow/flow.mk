@@ -379,6 +379,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK) $(FLOW_MIRROR) $(FLOW_PLAN_DIR) $(FLOW_FINAL) $(dir $(PLACED_DEF)) \
 	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED)
 -include flow/ir.mk
+-include flow/fill.mk
 
 # The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border
 # run side by side, since the deck runs flat on one core. The sign-off command's own run of

@@ -1,0 +1,153 @@
+# Fill study: the kit's metal fill on a copy of the routed layout, its timing and its density
+
+FILL_DIR := $(FLOW_BUILD)/fill
+FILL_RULES := $(PLATFORM_HOME)/fill.json
+FILL_THREADS ?= 2
+FILL_CORNERS := slow fast
+FILL_MODES := func shift
+FILL_VARIANTS := unfilled filled
+
+# The L as two rectangles (um): the south half and the northwest quarter
+FILL_AREAS := {0 0 3152 788} {0 788 1576 1576}
+NOTCH_BOX := 1576 788 3152 1576
+
+FILLED_DEF := $(FILL_DIR)/$(TOP)_filled.def
+FILL_NET_DEF := $(FILL_DIR)/$(TOP)_fill_net.def
+FILLED_GDS := $(FILL_DIR)/$(TOP)_filled.gds
+
+.PHONY: fill-study fill-timing fill-density fill-selftest
+
+fill-study: $(FILL_DIR)/fill_study.rst
+	cat $<
+
+# Fill by the router, written twice: with the shapes as DEF fill and as a grounded net
+$(FILLED_DEF) $(FILL_NET_DEF) &: $(FINAL_DEF) $(FLOW_MIRROR)/fill_copy.tcl $(FILL_RULES)
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
+	mkdir -p $(FILL_DIR)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) FILL_RULES=$(FILL_RULES) FILL_AREAS="$(FILL_AREAS)" \
+	  FILLED_DEF=$(FILLED_DEF) FILL_NET_DEF=$(FILL_NET_DEF) \
+	  timeout 1200 $(OPENROAD_EXE) -exit -no_init -threads $(FILL_THREADS) flow/fill_copy.tcl \
+	  > $(FILL_DIR)/fill.log 2>&1 || { tail -n 20 $(FILL_DIR)/fill.log; exit 1; }
+	grep -E '^fill ' $(FILL_DIR)/fill.log
+
+# Timing with the project's own session per corner, on the routed DEF and on the copy
+# whose fill the extractor sees: variant, corner, mode, DEF, then the extraction or
+# parasitics settings
+fill_def_unfilled := $(FINAL_DEF)
+fill_def_filled := $(FILL_NET_DEF)
+
+FILL_TIMING = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))" LAYOUT_DEF=$(4) \
+  CORNER=$(2) MODE=$(3) TIMING_REPORT=$(FILL_DIR)/$(1)/timing_$(3)_$(2).rpt $(5) \
+  timeout 1800 openroad -exit -no_init -threads $(FILL_THREADS) flow/report_timing.tcl \
+  > $(FILL_DIR)/$(1)/timing_$(3)_$(2).log 2>&1 || { tail -n 20 $(FILL_DIR)/$(1)/timing_$(3)_$(2).log; exit 1; }
+
+FILL_INTERFACES = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))" LAYOUT_DEF=$(4) \
+  CORNER=$(2) MODE=$(3) LAYOUT_SDC=$(5) SPEF_IN=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef \
+  SLACK_REPORT=$(FILL_DIR)/$(1)/interfaces_$(3)_$(2).txt \
+  timeout 1800 openroad -exit -no_init -threads $(FILL_THREADS) flow/interface_slack.tcl \
+  > $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log 2>&1 || { tail -n 20 $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log; exit 1; }
+
+define fill_timing_rules
+$(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FILL_DIR)/$(1)/timing_func_$(2).rpt &: $(fill_def_$(1)) $(HANDOFF_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	mkdir -p $(FILL_DIR)/$(1)
+	$$(call FILL_TIMING,$(1),$(2),func,$(fill_def_$(1)),LAYOUT_SDC=$(HANDOFF_SDC) RCX_RULES=$(RCX_RULES_FILE) \
+	  CAP_FACTOR=$(CAP_FACTOR_$(2)) SPEF_OUT=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
+
+$(FILL_DIR)/$(1)/timing_shift_$(2).rpt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	$$(call FILL_TIMING,$(1),$(2),shift,$(fill_def_$(1)),LAYOUT_SDC=$(SHIFT_SDC) SPEF_IN=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
+
+$(FILL_DIR)/$(1)/interfaces_func_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(HANDOFF_SDC) $(FLOW_MIRROR)/interface_slack.tcl
+	$$(call FILL_INTERFACES,$(1),$(2),func,$(fill_def_$(1)),$(HANDOFF_SDC))
+
+$(FILL_DIR)/$(1)/interfaces_shift_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
+	$$(call FILL_INTERFACES,$(1),$(2),shift,$(fill_def_$(1)),$(SHIFT_SDC))
+endef
+$(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_timing_rules,$(variant),$(corner)))))
+
+FILL_TIMING_FILES := $(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_MODES), \
+  $(FILL_DIR)/$(variant)/timing_$(mode)_$(corner).rpt $(FILL_DIR)/$(variant)/interfaces_$(mode)_$(corner).txt)))
+fill-timing: $(FILL_TIMING_FILES)
+
+# The same extraction on the copy that holds the shapes as DEF fill, which the
+# extractor skips. Its parasitics must fail the capacitance check below.
+$(FILL_DIR)/fills_section/$(TOP)_slow.spef: $(FILLED_DEF) $(HANDOFF_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	mkdir -p $(@D)
+	$(call FILL_TIMING,fills_section,slow,func,$(FILLED_DEF),LAYOUT_SDC=$(HANDOFF_SDC) RCX_RULES=$(RCX_RULES_FILE) \
+	  CAP_FACTOR=$(CAP_FACTOR_slow) SPEF_OUT=$@)
+
+# Net capacitance with and without fill at the slow corner. The fill counts as seen
+# when the total rises by FILL_MIN_CAP_RISE percent or more.
+FILL_MIN_CAP_RISE := 1.0
+FILL_CAPACITANCE = $(FLOW_PYTHON) flow/fill_tables.py capacitance --before $(FILL_DIR)/unfilled/$(TOP)_slow.spef \
+  --after $(1) --min-rise $(FILL_MIN_CAP_RISE) --out $(2)
+
+$(FILL_DIR)/capacitance.rst: $(FILL_DIR)/unfilled/$(TOP)_slow.spef $(FILL_DIR)/filled/$(TOP)_slow.spef flow/fill_tables.py
+	$(call FILL_CAPACITANCE,$(FILL_DIR)/filled/$(TOP)_slow.spef,$@.tmp)
+	mv $@.tmp $@
+
+# GDS streamed from the filled copy as the flow streams the release, with the cells'
+# and macros' layouts merged. The flow's layer technology names its LEF files relative
+# to the results folder, and from any other folder the stream drops every routing via
+# with no more than a warning, so the copy names them by full path.
+FLOW_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/savory_edc/base
+FILL_STREAM_LEFS := $(FLOW_OBJECTS)/klayout_tech.lef $(filter-out %/sg13g2_tech.lef,$(LAYOUT_LEFS))
+FILL_GDS_INPUTS := $(PLATFORM_HOME)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FILL_DIR)/klayout.lyt: $(FLOW_OBJECTS)/klayout.lyt
+	mkdir -p $(@D)
+	sed -E 's#<lef-files>.*</lef-files>#$(foreach lef,$(FILL_STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
+	test $$(grep -o '<lef-files>/[^<]*</lef-files>' $@ | wc -l) -eq $(words $(FILL_STREAM_LEFS))
+
+$(FILLED_GDS): $(FILLED_DEF) $(FILL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(PLATFORM_HOME)/config.mk)' \
+	  timeout 1800 klayout -zz -rd design_name=$(TOP) -rd in_def=$(FILLED_DEF) -rd in_files="$(FILL_GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FILL_DIR)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_HOME)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FILL_DIR)/stream.log 2>&1 \
+	  || { tail -n 20 $(FILL_DIR)/stream.log; exit 1; }
+	grep -q 'No orphan cells' $(FILL_DIR)/stream.log
+	! grep -m 5 -E 'Invalid via|not found' $(FILL_DIR)/stream.log
+
+# Fill against the release GDS: every other shape unchanged, spacing to drawn metal and
+# between fill shapes as the rules ask, nothing in the notch
+FILL_CHECK = $(KLAYOUT_PYTHON) flow/fill_check.py --release $(1) --filled $(2) --top $(TOP) \
+  --rules $(FILL_RULES) --notch $(NOTCH_BOX) --threads $(FILL_THREADS)
+
+$(FILL_DIR)/fill_check.txt: $(FINAL_GDS) $(FILLED_GDS) flow/fill_check.py
+	$(call FILL_CHECK,$(FINAL_GDS),$(FILLED_GDS)) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -n 1 $@
+
+# The kit's density rules, density only, on the release GDS and on the filled one
+DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+FILL_DENSITY = rm -rf $(FILL_DIR)/density_$(1) && mkdir -p $(FILL_DIR)/density_$(1) && \
+  timeout 7200 $(KLAYOUT_PYTHON) $(DRC_RUNNER) --path=$(2) --topcell=$(TOP) --density_only --mp=1 \
+  --density_thr=$(FILL_THREADS) --run_dir=$(FILL_DIR)/density_$(1) > $(FILL_DIR)/density_$(1).log 2>&1 \
+  || { tail -n 20 $(FILL_DIR)/density_$(1).log; exit 1; }
+
+$(FILL_DIR)/density_unfilled/done: $(FINAL_GDS)
+	$(call FILL_DENSITY,unfilled,$(FINAL_GDS))
+	touch $@
+
+$(FILL_DIR)/density_filled/done: $(FILLED_GDS)
+	$(call FILL_DENSITY,filled,$(FILLED_GDS))
+	touch $@
+
+fill-density: $(FILL_DIR)/density_unfilled/done $(FILL_DIR)/density_filled/done
+
+# Tables of the study, named by the commit that the tree was at
+$(FILL_DIR)/fill_study.rst: $(FILL_TIMING_FILES) $(FILL_DIR)/capacitance.rst $(FILL_DIR)/fill_check.txt \
+    $(FILL_DIR)/density_unfilled/done $(FILL_DIR)/density_filled/done flow/fill_tables.py
+	$(FLOW_PYTHON) flow/fill_tables.py study --study $(FILL_DIR) --corners $(FILL_CORNERS) --modes $(FILL_MODES) \
+	  --commit $$(git rev-parse --short HEAD) --out $@.tmp
+	mv $@.tmp $@
+
+# The capacitance check must fail on the parasitics of the DEF-fill copy, and the
+# tables and the fill check on damaged inputs
+fill-selftest: $(FILL_DIR)/fills_section/$(TOP)_slow.spef $(FILL_DIR)/capacitance.rst
+	! $(call FILL_CAPACITANCE,$(FILL_DIR)/fills_section/$(TOP)_slow.spef,$(FILL_DIR)/fills_section/capacitance.rst) \
+	  > $(FILL_DIR)/fills_section/capacitance.log 2>&1
+	grep '^FAIL' $(FILL_DIR)/fills_section/capacitance.log
+	@echo "ok   capacitance check fails on parasitics that ignore the fill"
+	rm -rf $(FILL_DIR)/selftest
+	$(FLOW_PYTHON) flow/fill_tables.py selftest --study $(FILL_DIR) --work $(FILL_DIR)/selftest
+	$(KLAYOUT_PYTHON) flow/fill_check.py --selftest $(FILL_DIR)/selftest --rules $(FILL_RULES)

@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+"""Tables of the fill study: net capacitance, slack per interface and density markers.
+
+The capacitance subcommand compares two SPEF files of the same netlist and fails
+unless the total rises by the given share, which tells whether the extractor saw
+the fill. The study subcommand reads the study folder that make fill-study fills
+and writes every table as reStructuredText. Any line of a report that it can't
+read, and any report or section that is missing, stops it.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import statistics
+import sys
+import xml.etree.ElementTree as ElementTree
+
+INTERFACES = ["pixel", "cad", "result", "register", "scan_in", "scan_out", "reset", "internal"]
+INTERFACE_NAMES = {
+    "pixel": "pixel stream", "cad": "CAD stream", "result": "results", "register": "register port",
+    "scan_in": "test and scan inputs", "scan_out": "scan outputs", "reset": "reset inputs",
+    "internal": "register to register",
+}
+VARIANTS = ["unfilled", "filled"]
+
+
+class StudyError(Exception):
+    pass
+
+
+def list_table(title, header, rows):
+    lines = [title, "", ".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines + [""]
+
+
+# Parasitics
+
+def read_spef_totals(path):
+    """Total capacitance per net (pF), names resolved through the name map."""
+    names = {}
+    totals = {}
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+                continue
+            if in_map:
+                if line.startswith("*") and not line.startswith(("*PORTS", "*D_NET", "*POWER", "*GROUND")):
+                    key, _, name = line.partition(" ")
+                    names[key] = name.strip()
+                    continue
+                if line.strip():
+                    in_map = False
+            if line.startswith("*C_UNIT") and line.split()[1:] != ["1", "PF"]:
+                raise StudyError(f"{path}: capacitance unit {line.strip()}, expected 1 PF")
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                if len(fields) != 3:
+                    raise StudyError(f"{path}: can't read {line.strip()}")
+                totals[names.get(fields[1], fields[1])] = float(fields[2])
+    if not totals:
+        raise StudyError(f"{path}: no net")
+    return totals
+
+
+def capacitance(before_path, after_path, min_rise):
+    before = read_spef_totals(before_path)
+    after = read_spef_totals(after_path)
+    if set(before) != set(after):
+        raise StudyError(f"the two files hold different nets ({len(before)} and {len(after)})")
+    total_before = sum(before.values())
+    total_after = sum(after.values())
+    rise = 100 * (total_after / total_before - 1)
+    changes = {net: 100 * (after[net] / before[net] - 1) for net in before if before[net] > 0}
+    risen = sum(1 for change in changes.values() if change > 0.1)
+    fallen = sum(1 for change in changes.values() if change < -0.1)
+
+    lines = ["Net capacitance at the slow corner, without and with fill", ""]
+    summary = [
+        ["nets", f"{len(before):,}", f"{len(after):,}", ""],
+        ["total (pF)", f"{total_before:.2f}", f"{total_after:.2f}", f"{rise:+.2f}%"],
+        ["median change", "", "", f"{statistics.median(changes.values()):+.2f}%"],
+        ["nets up / down by more than 0.1%", "", "", f"{risen:,} / {fallen:,}"],
+    ]
+    lines += list_table("Totals.", ["Quantity", "Without fill", "With fill", "Change"], summary)
+    # The five largest nets that gained most, as examples of nets beside fill
+    large = sorted((net for net in changes if before[net] >= 0.02), key=lambda net: -changes[net])[:5]
+    rows = [[f"``{net}``", f"{1000 * before[net]:.1f}", f"{1000 * after[net]:.1f}", f"{changes[net]:+.1f}%"]
+            for net in large]
+    lines += list_table("Nets of 20 fF or more with the largest rise (fF).",
+                        ["Net", "Without fill", "With fill", "Change"], rows)
+    if rise < min_rise:
+        raise StudyError(f"total capacitance rises by {rise:.3f}%, below {min_rise}%: the extractor does not see the fill")
+    return lines
+
+
+# Timing reports
+
+def read_timing(path):
+    """Worst slacks and counts from the project's timing report."""
+    wanted = {
+        "worst slack max": "setup", "worst slack min": "hold", "tns max": "tns",
+        "setup violations": "setup_violations", "hold violations": "hold_violations",
+    }
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            for prefix, key in wanted.items():
+                if line.startswith(prefix + " ") and key not in found:
+                    found[key] = float(line.split()[-1])
+    missing = [prefix for prefix, key in wanted.items() if key not in found]
+    if missing:
+        raise StudyError(f"{path}: no line for {', '.join(missing)}")
+    return found
+
+
+def read_interfaces(path, corner, mode):
+    slacks = {}
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[0] != f"Corner {corner}, {mode}":
+        raise StudyError(f"{path}: does not start with the corner line for {corner}, {mode}")
+    for line in lines[1:]:
+        fields = line.split()
+        if line.startswith("worst slack "):
+            continue
+        if len(fields) >= 4 and fields[0] == "interface" and fields[1] in INTERFACES and fields[2] in ("setup", "hold"):
+            if fields[3] == "none" and len(fields) == 4:
+                slacks[(fields[1], fields[2])] = None
+                continue
+            if len(fields) == 6:
+                slacks[(fields[1], fields[2])] = (float(fields[3]), fields[4], fields[5])
+                continue
+        raise StudyError(f"{path}: can't read the line '{line}'")
+    missing = [f"{name} {check}" for name in INTERFACES for check in ("setup", "hold") if (name, check) not in slacks]
+    if missing:
+        raise StudyError(f"{path}: no line for {', '.join(missing)}")
+    return slacks
+
+
+def slack_cell(value):
+    return "none" if value is None else f"{value:+.3f}"
+
+
+def change_cell(before, after):
+    if before is None and after is None:
+        return ""
+    if before is None or after is None:
+        raise StudyError("an interface has paths on one side of the comparison only")
+    return f"{after - before:+.3f}"
+
+
+def timing_tables(study, corners, modes):
+    lines = []
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            before = read_timing(os.path.join(study, "unfilled", f"timing_{mode}_{corner}.rpt"))
+            after = read_timing(os.path.join(study, "filled", f"timing_{mode}_{corner}.rpt"))
+            rows.append([f"{mode}, {corner}",
+                         f"{before['setup']:+.3f}", f"{after['setup']:+.3f}", f"{after['setup'] - before['setup']:+.3f}",
+                         f"{before['hold']:+.3f}", f"{after['hold']:+.3f}", f"{after['hold'] - before['hold']:+.3f}",
+                         f"{after['tns']:.3f}", f"{int(after['setup_violations'])} / {int(after['hold_violations'])}"])
+    lines += list_table("Worst slack without and with fill (ns), from the project's timing report.",
+                        ["Mode, corner", "Setup before", "Setup after", "Change", "Hold before", "Hold after",
+                         "Change", "TNS after", "Violations after (setup / hold)"], rows)
+
+    for mode in modes:
+        for corner in corners:
+            before = read_interfaces(os.path.join(study, "unfilled", f"interfaces_{mode}_{corner}.txt"), corner, mode)
+            after = read_interfaces(os.path.join(study, "filled", f"interfaces_{mode}_{corner}.txt"), corner, mode)
+            rows = []
+            for name in INTERFACES:
+                row = [INTERFACE_NAMES[name]]
+                for check in ("setup", "hold"):
+                    old = before[(name, check)]
+                    new = after[(name, check)]
+                    old_slack = None if old is None else old[0]
+                    new_slack = None if new is None else new[0]
+                    row += [slack_cell(old_slack), slack_cell(new_slack), change_cell(old_slack, new_slack)]
+                rows.append(row)
+            lines += list_table(f"Slack per interface, {mode} mode, {corner} corner (ns).",
+                                ["Interface", "Setup before", "Setup after", "Change",
+                                 "Hold before", "Hold after", "Change"], rows)
+    return lines
+
+
+# Density
+
+def read_density(folder):
+    """Markers per rule from the kit's density run: the rules that the log says ran, and the items of the database."""
+    logs = [name for name in os.listdir(folder) if name.endswith("_density.log")]
+    databases = [name for name in os.listdir(folder) if name.endswith("_density.lyrdb")]
+    if len(logs) != 1 or len(databases) != 1:
+        raise StudyError(f"{folder}: expected one density log and one marker database, found {logs} and {databases}")
+    rules = []
+    finished = False
+    with open(os.path.join(folder, logs[0])) as handle:
+        for line in handle:
+            match = re.search(r"Executing rule (\S+)", line)
+            if match and match.group(1) not in rules:
+                rules.append(match.group(1))
+            if "DRC Total Run time" in line or "Density DRC run finished" in line or "END" in line.split(":")[-1]:
+                finished = True
+    if not rules:
+        raise StudyError(f"{folder}: the log names no rule")
+    markers = dict.fromkeys(rules, 0)
+    root = ElementTree.parse(os.path.join(folder, databases[0])).getroot()
+    for item in root.iter("item"):
+        category = item.findtext("category", "").strip().strip("'")
+        if not category:
+            raise StudyError(f"{folder}: a marker without a rule")
+        markers[category] = markers.get(category, 0) + 1
+    return markers, finished
+
+
+def density_tables(study):
+    unfilled, _ = read_density(os.path.join(study, "density_unfilled"))
+    filled, _ = read_density(os.path.join(study, "density_filled"))
+    if set(unfilled) != set(filled):
+        raise StudyError("the two density runs ran different rules")
+    rows = [[rule, str(unfilled[rule]), str(filled[rule])] for rule in unfilled]
+    return list_table("Markers of the kit's density rules on the release GDS and on the filled copy.",
+                      ["Rule", "Without fill", "With fill"], rows)
+
+
+def fill_table(study):
+    path = os.path.join(study, "fill_check.txt")
+    with open(path) as handle:
+        lines = [line.split() for line in handle]
+    if not lines or lines[-1] != ["FILL", "CHECK", "PASS"]:
+        raise StudyError(f"{path}: the fill check did not pass")
+    rows = []
+    for fields in lines:
+        if len(fields) == 10 and fields[0] in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
+            rows.append([fields[0], f"{float(fields[1]):,.0f}", fields[2], fields[3], fields[4].lstrip(">="),
+                         fields[5], fields[6].lstrip(">="), fields[7]])
+    if len(rows) != 7:
+        raise StudyError(f"{path}: {len(rows)} layer lines, expected 7")
+    return list_table("Fill per layer over the L. Densities are shares of the L's area. A spacing shown as the "
+                      "rule itself means that nothing came closer.",
+                      ["Layer", "Fill (um2)", "Drawn (%)", "Fill (%)", "Fill to drawn (um)", "Rule",
+                       "Fill to fill (um)", "Rule"], rows)
+
+
+def study_tables(study, corners, modes, commit):
+    lines = [f"Generated by make fill-study (flow/fill_tables.py) from build/flow/fill at commit {commit}.", ""]
+    lines += fill_table(study)
+    with open(os.path.join(study, "capacitance.rst")) as handle:
+        lines += handle.read().splitlines() + [""]
+    lines += timing_tables(study, corners, modes)
+    lines += density_tables(study)
+    return lines
+
+
+# Self-test
+
+def selftest(study, work):
+    """Each reader must stop on a damaged copy of a real report."""
+    os.makedirs(work, exist_ok=True)
+    source = os.path.join(study, "unfilled", "interfaces_func_slow.txt")
+    cases = []
+
+    dropped = os.path.join(work, "dropped.txt")
+    with open(source) as handle, open(dropped, "w") as out:
+        out.writelines(line for line in handle if not line.startswith("interface cad setup"))
+    cases.append(("interface report without the CAD setup line", lambda: read_interfaces(dropped, "slow", "func")))
+
+    garbled = os.path.join(work, "garbled.txt")
+    shutil.copy(source, garbled)
+    with open(garbled, "a") as out:
+        out.write("interface pixel setup 0.1.2\n")
+    cases.append(("interface report with an unread line", lambda: read_interfaces(garbled, "slow", "func")))
+
+    timing = os.path.join(work, "timing.rpt")
+    with open(os.path.join(study, "unfilled", "timing_func_slow.rpt")) as handle, open(timing, "w") as out:
+        out.writelines(line for line in handle if not line.startswith("worst slack min"))
+    cases.append(("timing report without the hold line", lambda: read_timing(timing)))
+
+    density = os.path.join(work, "density")
+    os.makedirs(density, exist_ok=True)
+    for name in os.listdir(os.path.join(study, "density_filled")):
+        if name.endswith("_density.log"):
+            shutil.copy(os.path.join(study, "density_filled", name), density)
+    cases.append(("density run without its marker database", lambda: read_density(density)))
+
+    status = 0
+    for name, case in cases:
+        try:
+            case()
+        except (StudyError, OSError) as error:
+            print(f"ok   stops on {name}: {error}")
+        else:
+            print(f"MISS does not stop on {name}")
+            status = 1
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    cap = commands.add_parser("capacitance")
+    cap.add_argument("--before", required=True)
+    cap.add_argument("--after", required=True)
+    cap.add_argument("--min-rise", type=float, required=True, help="percent")
+    cap.add_argument("--out", required=True)
+    study = commands.add_parser("study")
+    study.add_argument("--study", required=True)
+    study.add_argument("--corners", nargs="+", required=True)
+    study.add_argument("--modes", nargs="+", required=True)
+    study.add_argument("--commit", required=True)
+    study.add_argument("--out", required=True)
+    test = commands.add_parser("selftest")
+    test.add_argument("--study", required=True)
+    test.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    try:
+        if args.command == "capacitance":
+            lines = capacitance(args.before, args.after, args.min_rise)
+        elif args.command == "study":
+            lines = study_tables(args.study, args.corners, args.modes, args.commit)
+        else:
+            return selftest(args.study, args.work)
+    except (StudyError, OSError, ValueError, ElementTree.ParseError) as error:
+        print(f"FAIL {error}")
+        return 1
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -143,7 +143,8 @@ $(FILL_DIR)/fill_study.rst: $(FILL_TIMING_FILES) $(FILL_DIR)/capacitance.rst $(F
 
 # The capacitance check must fail on the parasitics of the DEF-fill copy, and the
 # tables and the fill check on damaged inputs
-fill-selftest: $(FILL_DIR)/fills_section/$(TOP)_slow.spef $(FILL_DIR)/capacitance.rst
+fill-selftest: $(FILL_DIR)/fills_section/$(TOP)_slow.spef $(FILL_DIR)/capacitance.rst $(FILL_TIMING_FILES) \
+    $(FILL_DIR)/density_filled/done
 	! $(call FILL_CAPACITANCE,$(FILL_DIR)/fills_section/$(TOP)_slow.spef,$(FILL_DIR)/fills_section/capacitance.rst) \
 	  > $(FILL_DIR)/fills_section/capacitance.log 2>&1
 	grep '^FAIL' $(FILL_DIR)/fills_section/capacitance.log

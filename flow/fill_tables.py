@@ -125,9 +125,11 @@ def read_interfaces(path, corner, mode):
         lines = [line.rstrip("\n") for line in handle if line.strip()]
     if not lines or lines[0] != f"Corner {corner}, {mode}":
         raise StudyError(f"{path}: does not start with the corner line for {corner}, {mode}")
+    worst = {}
     for line in lines[1:]:
         fields = line.split()
-        if line.startswith("worst slack "):
+        if len(fields) == 4 and line.startswith("worst slack ") and fields[2] in ("max", "min"):
+            worst["setup" if fields[2] == "max" else "hold"] = float(fields[3])
             continue
         if len(fields) >= 4 and fields[0] == "interface" and fields[1] in INTERFACES and fields[2] in ("setup", "hold"):
             if fields[3] == "none" and len(fields) == 4:
@@ -140,6 +142,15 @@ def read_interfaces(path, corner, mode):
     missing = [f"{name} {check}" for name in INTERFACES for check in ("setup", "hold") if (name, check) not in slacks]
     if missing:
         raise StudyError(f"{path}: no line for {', '.join(missing)}")
+
+    # The interfaces must hold the design's worst paths, or a path falls outside them
+    for check in ("setup", "hold"):
+        if check not in worst:
+            raise StudyError(f"{path}: no worst {check} slack")
+        found = [slacks[(name, check)][0] for name in INTERFACES if slacks[(name, check)] is not None]
+        if abs(min(found) - worst[check]) > 0.0005:
+            raise StudyError(f"{path}: worst {check} slack {worst[check]:.3f} lies outside every interface "
+                             f"(their worst is {min(found):.3f})")
     return slacks
 
 
@@ -276,6 +287,16 @@ def selftest(study, work):
     with open(garbled, "a") as out:
         out.write("interface pixel setup 0.1.2\n")
     cases.append(("interface report with an unread line", lambda: read_interfaces(garbled, "slow", "func")))
+
+    outside = os.path.join(work, "outside.txt")
+    with open(source) as handle, open(outside, "w") as out:
+        for line in handle:
+            if line.startswith("interface internal setup"):
+                fields = line.split()
+                fields[3] = f"{float(fields[3]) + 1:.3f}"
+                line = " ".join(fields) + "\n"
+            out.write(line)
+    cases.append(("worst path outside every interface", lambda: read_interfaces(outside, "slow", "func")))
 
     timing = os.path.join(work, "timing.rpt")
     with open(os.path.join(study, "unfilled", "timing_func_slow.rpt")) as handle, open(timing, "w") as out:

@@ -138,7 +138,7 @@ fill-density: $(FILL_DIR)/density_unfilled/done $(FILL_DIR)/density_filled/done
 $(FILL_DIR)/fill_study.rst: $(FILL_TIMING_FILES) $(FILL_DIR)/capacitance.rst $(FILL_DIR)/fill_check.txt \
     $(FILL_DIR)/density_unfilled/done $(FILL_DIR)/density_filled/done flow/fill_tables.py
 	$(FLOW_PYTHON) flow/fill_tables.py study --study $(FILL_DIR) --corners $(FILL_CORNERS) --modes $(FILL_MODES) \
-	  --commit $$(git rev-parse --short HEAD) --out $@.tmp
+	  --notch $(NOTCH_BOX) --commit $$(git rev-parse --short HEAD) --out $@.tmp
 	mv $@.tmp $@
 
 # The capacitance check must fail on the parasitics of the DEF-fill copy, and the

@@ -23,6 +23,7 @@ INTERFACE_NAMES = {
     "internal": "register to register",
 }
 VARIANTS = ["unfilled", "filled"]
+LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
 class StudyError(Exception):
@@ -203,41 +204,83 @@ def timing_tables(study, corners, modes):
 
 # Density
 
-def read_density(folder):
-    """Markers per rule from the kit's density run: the rules that the log says ran, and the items of the database."""
+WINDOW_RULE = re.compile(r"^(AFil\.g[23]|M\dFil\.[hk])$")
+WINDOW_BOX = re.compile(r"window_bbox_um\s*:\s*\(([-\d.]+),([-\d.]+)\)\s*-\s*\(([-\d.]+),([-\d.]+)\)")
+
+
+def read_density(folder, notch):
+    """Markers per rule from the kit's density run, and how many of them are windows clear of the notch.
+
+    The rules that ran come from the log, the markers from the database. A window rule's
+    marker names its window, and a window that overlaps the notch is counted apart,
+    because the block's GDS alone leaves the notch empty.
+    """
     logs = [name for name in os.listdir(folder) if name.endswith("_density.log")]
     databases = [name for name in os.listdir(folder) if name.endswith("_density.lyrdb")]
     if len(logs) != 1 or len(databases) != 1:
         raise StudyError(f"{folder}: expected one density log and one marker database, found {logs} and {databases}")
     rules = []
+    areas = {}
     finished = False
     with open(os.path.join(folder, logs[0])) as handle:
         for line in handle:
             match = re.search(r"Executing rule (\S+)", line)
             if match and match.group(1) not in rules:
                 rules.append(match.group(1))
-            if "DRC Total Run time" in line or "Density DRC run finished" in line or "END" in line.split(":")[-1]:
+            match = re.search(r": (\w+) +Area += +([\d.]+) ", line)
+            if match:
+                areas[match.group(1)] = float(match.group(2))
+            if re.search(r"DRC run for density table completed", line):
                 finished = True
+    if not finished:
+        raise StudyError(f"{folder}: the density run did not finish")
     if not rules:
         raise StudyError(f"{folder}: the log names no rule")
-    markers = dict.fromkeys(rules, 0)
+    if not all(layer in areas for layer in LAYERS + ["Total"]):
+        raise StudyError(f"{folder}: no area for {[layer for layer in LAYERS + ['Total'] if layer not in areas]}")
+    markers = {rule: [0, 0] for rule in rules}
     root = ElementTree.parse(os.path.join(folder, databases[0])).getroot()
     for item in root.iter("item"):
-        category = item.findtext("category", "").strip().strip("'")
-        if not category:
-            raise StudyError(f"{folder}: a marker without a rule")
-        markers[category] = markers.get(category, 0) + 1
-    return markers, finished
+        rule = item.findtext("category", "").strip().strip("'")
+        if rule not in markers:
+            raise StudyError(f"{folder}: a marker of {rule or 'no rule'}, which the log does not name")
+        markers[rule][0] += 1
+        if not WINDOW_RULE.match(rule):
+            continue
+        text = " ".join(value.text or "" for value in item.iter("value"))
+        box = WINDOW_BOX.search(text)
+        if not box:
+            raise StudyError(f"{folder}: a {rule} marker without its window")
+        x1, y1, x2, y2 = (float(number) for number in box.groups())
+        if min(x2, notch[2]) <= max(x1, notch[0]) or min(y2, notch[3]) <= max(y1, notch[1]):
+            markers[rule][1] += 1
+    return markers, areas
 
 
-def density_tables(study):
-    unfilled, _ = read_density(os.path.join(study, "density_unfilled"))
-    filled, _ = read_density(os.path.join(study, "density_filled"))
+def density_tables(study, notch):
+    unfilled, unfilled_areas = read_density(os.path.join(study, "density_unfilled"), notch)
+    filled, filled_areas = read_density(os.path.join(study, "density_filled"), notch)
     if set(unfilled) != set(filled):
         raise StudyError("the two density runs ran different rules")
-    rows = [[rule, str(unfilled[rule]), str(filled[rule])] for rule in unfilled]
-    return list_table("Markers of the kit's density rules on the release GDS and on the filled copy.",
-                      ["Rule", "Without fill", "With fill"], rows)
+    rows = []
+    for rule in unfilled:
+        if WINDOW_RULE.match(rule):
+            rows.append([rule, "window", f"{unfilled[rule][0]} ({unfilled[rule][1]})", f"{filled[rule][0]} ({filled[rule][1]})"])
+        else:
+            rows.append([rule, "whole block", str(unfilled[rule][0]), str(filled[rule][0])])
+    lines = list_table("Markers of the kit's density rules on the release GDS and on the filled copy. For a window "
+                       "rule the count in brackets is of windows clear of the notch.",
+                       ["Rule", "Area", "Without fill", "With fill"], rows)
+    box_area = unfilled_areas["Total"]
+    outline_area = box_area - (notch[2] - notch[0]) * (notch[3] - notch[1])
+    rows = [[layer, f"{100 * unfilled_areas[layer] / box_area:.1f}", f"{100 * filled_areas[layer] / box_area:.1f}",
+             f"{100 * unfilled_areas[layer] / outline_area:.1f}", f"{100 * filled_areas[layer] / outline_area:.1f}"]
+            for layer in LAYERS]
+    lines += list_table(f"Density per layer (%) from the areas that the density runs report, over the block's bounding "
+                        f"box ({box_area / 1e6:.3f} mm2, the area the kit's rules use) and over the L "
+                        f"({outline_area / 1e6:.3f} mm2).",
+                        ["Layer", "Box, without fill", "Box, with fill", "L, without fill", "L, with fill"], rows)
+    return lines
 
 
 def fill_table(study):
@@ -259,13 +302,13 @@ def fill_table(study):
                        "Fill to fill (um)", "Rule"], rows)
 
 
-def study_tables(study, corners, modes, commit):
+def study_tables(study, corners, modes, commit, notch):
     lines = [f"Generated by make fill-study (flow/fill_tables.py) from build/flow/fill at commit {commit}.", ""]
     lines += fill_table(study)
     with open(os.path.join(study, "capacitance.rst")) as handle:
         lines += handle.read().splitlines() + [""]
     lines += timing_tables(study, corners, modes)
-    lines += density_tables(study)
+    lines += density_tables(study, notch)
     return lines
 
 
@@ -308,7 +351,18 @@ def selftest(study, work):
     for name in os.listdir(os.path.join(study, "density_filled")):
         if name.endswith("_density.log"):
             shutil.copy(os.path.join(study, "density_filled", name), density)
-    cases.append(("density run without its marker database", lambda: read_density(density)))
+    cases.append(("density run without its marker database", lambda: read_density(density, (1576, 788, 3152, 1576))))
+
+    unfinished = os.path.join(work, "unfinished")
+    os.makedirs(unfinished, exist_ok=True)
+    for name in os.listdir(os.path.join(study, "density_filled")):
+        if name.endswith("_density.lyrdb"):
+            shutil.copy(os.path.join(study, "density_filled", name), unfinished)
+        if name.endswith("_density.log"):
+            with open(os.path.join(study, "density_filled", name)) as handle, \
+                    open(os.path.join(unfinished, name), "w") as out:
+                out.writelines(line for line in handle if "completed in" not in line)
+    cases.append(("density run that did not finish", lambda: read_density(unfinished, (1576, 788, 3152, 1576))))
 
     status = 0
     for name, case in cases:
@@ -335,6 +389,7 @@ def main():
     study.add_argument("--corners", nargs="+", required=True)
     study.add_argument("--modes", nargs="+", required=True)
     study.add_argument("--commit", required=True)
+    study.add_argument("--notch", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     study.add_argument("--out", required=True)
     test = commands.add_parser("selftest")
     test.add_argument("--study", required=True)
@@ -345,7 +400,7 @@ def main():
         if args.command == "capacitance":
             lines = capacitance(args.before, args.after, args.min_rise)
         elif args.command == "study":
-            lines = study_tables(args.study, args.corners, args.modes, args.commit)
+            lines = study_tables(args.study, args.corners, args.modes, args.commit, args.notch)
         else:
             return selftest(args.study, args.work)
     except (StudyError, OSError, ValueError, ElementTree.ParseError) as error:

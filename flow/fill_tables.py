@@ -209,11 +209,12 @@ WINDOW_BOX = re.compile(r"window_bbox_um\s*:\s*\(([-\d.]+),([-\d.]+)\)\s*-\s*\((
 
 
 def read_density(folder, notch):
-    """Markers per rule from the kit's density run, and how many of them are windows clear of the notch.
+    """Markers per rule from the kit's density run, and how many of the window markers stand over the L.
 
-    The rules that ran come from the log, the markers from the database. A window rule's
-    marker names its window, and a window that overlaps the notch is counted apart,
-    because the block's GDS alone leaves the notch empty.
+    The rules that ran come from the log, the markers from the database. The block's GDS
+    alone leaves the notch empty, and the kit's rules take the bounding box as the chip, so
+    a window that overlaps the notch reads low. Its density over its part in the L decides
+    whether the marker stands.
     """
     logs = [name for name in os.listdir(folder) if name.endswith("_density.log")]
     databases = [name for name in os.listdir(folder) if name.endswith("_density.lyrdb")]
@@ -249,10 +250,19 @@ def read_density(folder, notch):
             continue
         text = " ".join(value.text or "" for value in item.iter("value"))
         box = WINDOW_BOX.search(text)
-        if not box:
-            raise StudyError(f"{folder}: a {rule} marker without its window")
+        ratio = re.search(r"ratio_percent\s*:\s*([\d.]+)", text)
+        limit = re.search(r"limit_percent\s*:\s*([\d.]+) \((min|max)\)", text)
+        if not (box and ratio and limit):
+            raise StudyError(f"{folder}: a {rule} marker without its window, ratio or limit")
         x1, y1, x2, y2 = (float(number) for number in box.groups())
-        if min(x2, notch[2]) <= max(x1, notch[0]) or min(y2, notch[3]) <= max(y1, notch[1]):
+        window_area = (x2 - x1) * (y2 - y1)
+        overlap = max(0.0, min(x2, notch[2]) - max(x1, notch[0])) * max(0.0, min(y2, notch[3]) - max(y1, notch[1]))
+        if window_area - overlap <= 0:
+            continue
+        # The notch holds none of the block's metal, so the window's density over its part in the L
+        # is the reported one scaled by the window's area over that part.
+        over_outline = float(ratio.group(1)) * window_area / (window_area - overlap)
+        if (limit.group(2) == "min") == (over_outline < float(limit.group(1))):
             markers[rule][1] += 1
     return markers, areas
 
@@ -269,7 +279,8 @@ def density_tables(study, notch):
         else:
             rows.append([rule, "whole block", str(unfilled[rule][0]), str(filled[rule][0])])
     lines = list_table("Markers of the kit's density rules on the release GDS and on the filled copy. For a window "
-                       "rule the count in brackets is of windows clear of the notch.",
+                       "rule the count in brackets is of markers that stand when the window's density is taken "
+                       "over its part in the L alone.",
                        ["Rule", "Area", "Without fill", "With fill"], rows)
     box_area = unfilled_areas["Total"]
     outline_area = box_area - (notch[2] - notch[0]) * (notch[3] - notch[1])

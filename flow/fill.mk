@@ -117,12 +117,15 @@ $(FILL_DIR)/fill_check.txt: $(FINAL_GDS) $(FILLED_GDS) flow/fill_check.py
 	mv $@.tmp $@
 	tail -n 1 $@
 
-# The kit's density rules, density only, on the release GDS and on the filled one
+# The kit's density rules, density only, on the release GDS and on the filled one. The
+# kit's runner exits non-zero whenever a rule has markers, so a run counts as done when
+# its log says that it completed, and the tables read the markers.
 DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILL_DENSITY = rm -rf $(FILL_DIR)/density_$(1) && mkdir -p $(FILL_DIR)/density_$(1) && \
-  timeout 7200 $(KLAYOUT_PYTHON) $(DRC_RUNNER) --path=$(2) --topcell=$(TOP) --density_only --mp=1 \
-  --density_thr=$(FILL_THREADS) --run_dir=$(FILL_DIR)/density_$(1) > $(FILL_DIR)/density_$(1).log 2>&1 \
-  || { tail -n 20 $(FILL_DIR)/density_$(1).log; exit 1; }
+  { timeout 7200 $(KLAYOUT_PYTHON) $(DRC_RUNNER) --path=$(2) --topcell=$(TOP) --density_only --mp=1 \
+    --density_thr=$(FILL_THREADS) --run_dir=$(FILL_DIR)/density_$(1) > $(FILL_DIR)/density_$(1).log 2>&1; \
+    status=$$?; grep -q 'Completed running Density checks' $(FILL_DIR)/density_$(1).log \
+    || { echo "density run on $(2) did not complete (exit $$status)"; tail -n 20 $(FILL_DIR)/density_$(1).log; exit 1; }; }
 
 $(FILL_DIR)/density_unfilled/done: $(FINAL_GDS)
 	$(call FILL_DENSITY,unfilled,$(FINAL_GDS))

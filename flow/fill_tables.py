@@ -302,7 +302,7 @@ def fill_table(study):
         raise StudyError(f"{path}: the fill check did not pass")
     rows = []
     for fields in lines:
-        if len(fields) == 10 and fields[0] in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
+        if len(fields) == 9 and fields[0] in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
             rows.append([fields[0], f"{float(fields[1]):,.0f}", fields[2], fields[3], fields[4].lstrip(">="),
                          fields[5], fields[6].lstrip(">="), fields[7]])
     if len(rows) != 7:

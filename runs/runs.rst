@@ -172,6 +172,17 @@ macros.
      - none
      - 0
      - none
+   * - D2
+     - ``f3a2c03``
+     - metal fill over the L on a copy of R1's layout, timed, and the kit's
+       density rules with and without it
+     - +0.541 (with fill)
+     - 0
+     - +0.097 (with fill)
+     - none
+     - density: 119 markers without fill, 57 with; 8 windows stand over
+       the L with fill (2 metal, 6 Activ)
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

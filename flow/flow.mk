@@ -460,6 +460,7 @@ clean-flow:
 -include flow/ir.mk
 include flow/physical.mk
 -include flow/em.mk
+-include flow/fill.mk
 
 # The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border
 # run side by side, since the deck runs flat on one core. The sign-off command's own run of

@@ -48,16 +48,16 @@ FILL_INTERFACES = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$
   > $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log 2>&1 || { tail -n 20 $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log; exit 1; }
 
 define fill_timing_rules
-$(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FILL_DIR)/$(1)/timing_func_$(2).rpt &: $(fill_def_$(1)) $(HANDOFF_SDC) $(FLOW_MIRROR)/report_timing.tcl
+$(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FILL_DIR)/$(1)/timing_func_$(2).rpt &: $(fill_def_$(1)) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/report_timing.tcl
 	mkdir -p $(FILL_DIR)/$(1)
-	$$(call FILL_TIMING,$(1),$(2),func,$(fill_def_$(1)),LAYOUT_SDC=$(HANDOFF_SDC) RCX_RULES=$(RCX_RULES_FILE) \
+	$$(call FILL_TIMING,$(1),$(2),func,$(fill_def_$(1)),LAYOUT_SDC=$(FUNC_LAYOUT_SDC) RCX_RULES=$(RCX_RULES_FILE) \
 	  CAP_FACTOR=$(CAP_FACTOR_$(2)) SPEF_OUT=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
 
 $(FILL_DIR)/$(1)/timing_shift_$(2).rpt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/report_timing.tcl
 	$$(call FILL_TIMING,$(1),$(2),shift,$(fill_def_$(1)),LAYOUT_SDC=$(SHIFT_SDC) SPEF_IN=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
 
-$(FILL_DIR)/$(1)/interfaces_func_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(HANDOFF_SDC) $(FLOW_MIRROR)/interface_slack.tcl
-	$$(call FILL_INTERFACES,$(1),$(2),func,$(fill_def_$(1)),$(HANDOFF_SDC))
+$(FILL_DIR)/$(1)/interfaces_func_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
+	$$(call FILL_INTERFACES,$(1),$(2),func,$(fill_def_$(1)),$(FUNC_LAYOUT_SDC))
 
 $(FILL_DIR)/$(1)/interfaces_shift_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
 	$$(call FILL_INTERFACES,$(1),$(2),shift,$(fill_def_$(1)),$(SHIFT_SDC))
@@ -70,9 +70,9 @@ fill-timing: $(FILL_TIMING_FILES)
 
 # The same extraction on the copy that holds the shapes as DEF fill, which the
 # extractor skips. Its parasitics must fail the capacitance check below.
-$(FILL_DIR)/fills_section/$(TOP)_slow.spef: $(FILLED_DEF) $(HANDOFF_SDC) $(FLOW_MIRROR)/report_timing.tcl
+$(FILL_DIR)/fills_section/$(TOP)_slow.spef: $(FILLED_DEF) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/report_timing.tcl
 	mkdir -p $(@D)
-	$(call FILL_TIMING,fills_section,slow,func,$(FILLED_DEF),LAYOUT_SDC=$(HANDOFF_SDC) RCX_RULES=$(RCX_RULES_FILE) \
+	$(call FILL_TIMING,fills_section,slow,func,$(FILLED_DEF),LAYOUT_SDC=$(FUNC_LAYOUT_SDC) RCX_RULES=$(RCX_RULES_FILE) \
 	  CAP_FACTOR=$(CAP_FACTOR_slow) SPEF_OUT=$@)
 
 # Net capacitance with and without fill at the slow corner. The fill counts as seen

@@ -117,12 +117,11 @@ Not checked
 No LVS was run against the physical netlist. The check compares masters and
 counts and the supply pins, not the signal connections, which the GDS does
 not carry without extraction, and not the instance names, which the GDS
-does not hold. The manifest of the hand-off set describes every ``.v`` file
-as the netlist without physical-only cells until its list of descriptions
-names the physical netlist.
+does not hold.
 
-This layout has 8 antenna diodes where the integration notes (from F3) name
-7, and the read-back counts 324,055 physical-only cells where the read-back
-of an older build in the same folder counted 324,247. The layout rebuilt
-from commit ``5e5a84d`` is therefore not the released layout in every cell,
-and the figures above hold for the rebuilt one.
+The layout rebuilt from commit ``5e5a84d`` is the released one: its routed
+DEF has the sha256 that the integration notes record for F3
+(``4752563e7d8a``), and F3's read-back also counted 324,055 physical-only
+cells. It holds 8 antenna diodes. The count of 7 in the 1.0 notes came from
+an earlier layout (L6), and the 324,247 physical-only cells from a build of
+another layout that stood in the same folder before this one.

@@ -1,4 +1,5 @@
-# Fill study: the kit's metal fill on a copy of the routed layout, its timing and its density
+# Metal fill on a copy of the routed layout: the hand-off parasitics with fill, and the fill
+# study of its timing and density
 
 FILL_DIR := $(FLOW_BUILD)/fill
 FILL_RULES := $(PLATFORM_HOME)/fill.json
@@ -32,9 +33,11 @@ $(FILLED_DEF) $(FILL_NET_DEF) &: $(FINAL_DEF) $(FLOW_MIRROR)/fill_copy.tcl $(FIL
 
 # Timing with the project's own session per corner, on the routed DEF and on the copy
 # whose fill the extractor sees: variant, corner, mode, DEF, then the extraction or
-# parasitics settings
+# parasitics settings. The filled parasitics are the hand-off's own.
 fill_def_unfilled := $(FINAL_DEF)
 fill_def_filled := $(FILL_NET_DEF)
+fill_spef_unfilled = $(FILL_DIR)/unfilled/$(TOP)_$(1).spef
+fill_spef_filled = $(HANDOFF)/$(TOP)_$(1)_filled.spef
 
 FILL_TIMING = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))" LAYOUT_DEF=$(4) \
   CORNER=$(2) MODE=$(3) TIMING_REPORT=$(FILL_DIR)/$(1)/timing_$(3)_$(2).rpt $(5) \
@@ -42,24 +45,29 @@ FILL_TIMING = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))
   > $(FILL_DIR)/$(1)/timing_$(3)_$(2).log 2>&1 || { tail -n 20 $(FILL_DIR)/$(1)/timing_$(3)_$(2).log; exit 1; }
 
 FILL_INTERFACES = LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))" LAYOUT_DEF=$(4) \
-  CORNER=$(2) MODE=$(3) LAYOUT_SDC=$(5) SPEF_IN=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef \
+  CORNER=$(2) MODE=$(3) LAYOUT_SDC=$(5) SPEF_IN=$(call fill_spef_$(1),$(2)) \
   SLACK_REPORT=$(FILL_DIR)/$(1)/interfaces_$(3)_$(2).txt \
   timeout 1800 openroad -exit -no_init -threads $(FILL_THREADS) flow/interface_slack.tcl \
   > $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log 2>&1 || { tail -n 20 $(FILL_DIR)/$(1)/interfaces_$(3)_$(2).log; exit 1; }
 
-define fill_timing_rules
-$(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FILL_DIR)/$(1)/timing_func_$(2).rpt &: $(fill_def_$(1)) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/report_timing.tcl
-	mkdir -p $(FILL_DIR)/$(1)
+# Extraction with the same rules and factors as the hand-off SPEF: variant, corner
+define fill_extraction_rule
+$(call fill_spef_$(1),$(2)) $(FILL_DIR)/$(1)/timing_func_$(2).rpt &: $(fill_def_$(1)) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	mkdir -p $(FILL_DIR)/$(1) $(dir $(call fill_spef_$(1),$(2)))
 	$$(call FILL_TIMING,$(1),$(2),func,$(fill_def_$(1)),LAYOUT_SDC=$(FUNC_LAYOUT_SDC) RCX_RULES=$(RCX_RULES_FILE) \
-	  CAP_FACTOR=$(CAP_FACTOR_$(2)) SPEF_OUT=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
+	  CAP_FACTOR=$(CAP_FACTOR_$(2)) SPEF_OUT=$(call fill_spef_$(1),$(2)))
+endef
+$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_extraction_rule,unfilled,$(corner))))
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call fill_extraction_rule,filled,$(corner))))
 
-$(FILL_DIR)/$(1)/timing_shift_$(2).rpt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/report_timing.tcl
-	$$(call FILL_TIMING,$(1),$(2),shift,$(fill_def_$(1)),LAYOUT_SDC=$(SHIFT_SDC) SPEF_IN=$(FILL_DIR)/$(1)/$(TOP)_$(2).spef)
+define fill_timing_rules
+$(FILL_DIR)/$(1)/timing_shift_$(2).rpt: $(call fill_spef_$(1),$(2)) $(SHIFT_SDC) $(FLOW_MIRROR)/report_timing.tcl
+	$$(call FILL_TIMING,$(1),$(2),shift,$(fill_def_$(1)),LAYOUT_SDC=$(SHIFT_SDC) SPEF_IN=$(call fill_spef_$(1),$(2)))
 
-$(FILL_DIR)/$(1)/interfaces_func_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
+$(FILL_DIR)/$(1)/interfaces_func_$(2).txt: $(call fill_spef_$(1),$(2)) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
 	$$(call FILL_INTERFACES,$(1),$(2),func,$(fill_def_$(1)),$(FUNC_LAYOUT_SDC))
 
-$(FILL_DIR)/$(1)/interfaces_shift_$(2).txt: $(FILL_DIR)/$(1)/$(TOP)_$(2).spef $(SHIFT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
+$(FILL_DIR)/$(1)/interfaces_shift_$(2).txt: $(call fill_spef_$(1),$(2)) $(SHIFT_SDC) $(FLOW_MIRROR)/interface_slack.tcl
 	$$(call FILL_INTERFACES,$(1),$(2),shift,$(fill_def_$(1)),$(SHIFT_SDC))
 endef
 $(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_timing_rules,$(variant),$(corner)))))
@@ -78,11 +86,11 @@ $(FILL_DIR)/fills_section/$(TOP)_slow.spef: $(FILLED_DEF) $(FUNC_LAYOUT_SDC) $(F
 # Net capacitance with and without fill at the slow corner. The fill counts as seen
 # when the total rises by FILL_MIN_CAP_RISE percent or more.
 FILL_MIN_CAP_RISE := 1.0
-FILL_CAPACITANCE = $(FLOW_PYTHON) flow/fill_tables.py capacitance --before $(FILL_DIR)/unfilled/$(TOP)_slow.spef \
+FILL_CAPACITANCE = $(FLOW_PYTHON) flow/fill_tables.py capacitance --before $(call fill_spef_unfilled,slow) \
   --after $(1) --min-rise $(FILL_MIN_CAP_RISE) --out $(2)
 
-$(FILL_DIR)/capacitance.rst: $(FILL_DIR)/unfilled/$(TOP)_slow.spef $(FILL_DIR)/filled/$(TOP)_slow.spef flow/fill_tables.py
-	$(call FILL_CAPACITANCE,$(FILL_DIR)/filled/$(TOP)_slow.spef,$@.tmp)
+$(FILL_DIR)/capacitance.rst: $(call fill_spef_unfilled,slow) $(call fill_spef_filled,slow) flow/fill_tables.py
+	$(call FILL_CAPACITANCE,$(call fill_spef_filled,slow),$@.tmp)
 	mv $@.tmp $@
 
 # GDS streamed from the filled copy as the flow streams the release, with the cells'

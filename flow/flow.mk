@@ -280,7 +280,7 @@ HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mod
 # A max and a min Liberty view per corner, which the read-back takes as a pair by name
 HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner)_max.lib $(HANDOFF)/$(TOP)_$(corner)_min.lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) \
-  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner)_filled.spef)
 
 # Power grid description by query of the final DEF: strap regions, via stacks, macro grids and
 # supply pins, as JSON and CSV
@@ -460,7 +460,7 @@ clean-flow:
 -include flow/ir.mk
 include flow/physical.mk
 -include flow/em.mk
--include flow/fill.mk
+include flow/fill.mk
 
 # The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border
 # run side by side, since the deck runs flat on one core. The sign-off command's own run of

@@ -700,8 +700,11 @@ DESCRIPTIONS = [
      lambda mode, corner: f"constraints of the {mode} mode in plain SDC, " + (f"{corner} corner" if corner else "every corner")),
     (r"_(slow|typ|fast)(?:_(max|min))?\.lib$",
      lambda corner, side: f"Liberty timing model, functional mode, {corner} corner"
-     + {None: "", "max": ", late arcs for setup", "min": ", early arcs for hold"}[side]),
-    (r"_(slow|typ|fast)\.spef$", "extracted parasitics, {0} corner"),
+     + {None: "", "max": ", late arcs for setup", "min": ", early arcs for hold"}[side]
+     + (", the worse of the parasitics as drawn and with metal fill" if side else "")),
+    (r"_(slow|typ|fast)\.spef$", "extracted parasitics as drawn, {0} corner"),
+    (r"_(slow|typ|fast)_filled\.spef$", "extracted parasitics with metal fill over the L on Metal1 to TopMetal2 "
+     "as a grounded net, {0} corner"),
     (r"_grid\.json$", "power grid description: strap regions, via stacks, macro grids, supply pins"),
     (r"_straps\.csv$", "power grid stripes with their regions"),
     (r"_supply_pins\.csv$", "supply pins with layer, edge and rectangle"),

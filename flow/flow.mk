@@ -212,20 +212,24 @@ $(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_
 timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
 
 # Liberty per corner, a max and a min view, one corner per session. The writer times the routed
-# netlist with its SPEF from the constraints without the ports' driving cells, and anchors its
-# tables at the drivers and loads of the full constraints.
+# netlist with each SPEF, as drawn and with the chip's metal fill, from the constraints without
+# the ports' driving cells, anchors its tables at the drivers and loads of the full constraints,
+# and keeps the worse value of the two in every entry. It also writes the views of each SPEF
+# alone into MODEL_PASSES, for the model comparison's self-test.
 HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
+MODEL_PASSES := $(FLOW_FINAL)/model_passes
 $(HANDOFF_MODEL_SDC): $(FUNC_LAYOUT_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) \
-    $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
+$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib $(MODEL_PASSES)/drawn/$(TOP)_%_max.lib: $(FINAL_DEF) \
+    $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%_filled.spef $(HANDOFF_MODEL_SDC) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef CORNER=$* DESIGN=$(TOP) \
-	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib \
-	  timeout 1800 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) CORNER=$* DESIGN=$(TOP) \
+	  SPEF_INPUTS="drawn $(HANDOFF)/$(TOP)_$*.spef filled $(HANDOFF)/$(TOP)_$*_filled.spef" \
+	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib MODEL_PASSES=$(MODEL_PASSES) \
+	  timeout 2400 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
-	grep '^anchor shift' $(FLOW_FINAL)/model_$*.log
+	grep -E '^(\w+ anchor shift|envelope)' $(FLOW_FINAL)/model_$*.log
 	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_max.lib
 	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_min.lib
 

@@ -1,8 +1,9 @@
-# Liberty views of the routed block at one corner, measured on the netlist with its SPEF.
+# Liberty views of the routed block at one corner, measured on the netlist with each of its SPEFs.
 # Every data input is driven by an ideal ramp and every output loaded by a plain capacitance,
 # all ports at once, and each grid point is one timing update of the whole design. Setup and
 # hold come from the slack at each input with the port delays counted from the ideal clock
-# edge, and the clock-to-output delays from the arrival at each output.
+# edge, and the clock-to-output delays from the arrival at each output. Each view takes the
+# worse value of the SPEFs entry by entry.
 
 # Grid: clock transition by data transition for the checks, clock transition by load for the
 # delays. Data transition and load step together, so each point serves both kinds of table.
@@ -149,6 +150,13 @@ proc lumped_drive { tables rf load } {
 }
 
 if { [catch {
+  # Parasitics as name and SPEF pairs, such as drawn and filled
+  set spef_inputs $::env(SPEF_INPUTS)
+  if { [llength $spef_inputs] == 0 || [llength $spef_inputs] % 2 != 0 } {
+    error "SPEF_INPUTS must hold name and SPEF pairs"
+  }
+  set passes [dict keys $spef_inputs]
+
   foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
   }
@@ -156,7 +164,7 @@ if { [catch {
     read_liberty $lib
   }
   read_def $::env(LAYOUT_DEF)
-  read_spef $::env(SPEF_IN)
+  read_spef [lindex $spef_inputs 1]
 
   # The constraints are read before the clocks are propagated, so that each port delay counts
   # from the ideal clock edge and not from a register of the tree.
@@ -187,7 +195,6 @@ if { [catch {
     if { $net eq "" || [lsearch -exact [lmap other [get_ports -quiet -of_objects $net] { get_full_name $other }] $name] < 0 } {
       error "no net named $name on port $name"
     }
-    dict set capacitance $name [expr { [$net capacitance $scene max] * 1e12 }]
     dict set direction $name [get_property $port direction]
     if { $name in $clock_names } {
       continue
@@ -218,64 +225,75 @@ if { [catch {
   # change of the output load, so that each load sits at the port node behind the routed wire.
   set started [clock seconds]
   set measured {}
+  set capacitance {}
   set untimed_slack {}
-  foreach data_slew $data_slews load $loads {
-    set_load $load $timed_outputs
-    read_spef $::env(SPEF_IN)
-    foreach clock_slew $clock_slews {
-      set_input_transition $clock_slew $clock_ports
-      set_input_transition $data_slew $timed_inputs
-      foreach port $timed_inputs {
-        set name [get_full_name $port]
-        set pin [sta::get_port_pin $port]
-        set period [get_property [get_clocks [dict get $related $name]] period]
-        dict set budget $name max [get_property $pin arrival_max_rise]
-        dict set budget $name min [get_property $pin arrival_min_rise]
-        foreach rf {rise fall} {
-          set slack [get_property $pin slack_max_$rf]
-          set delay [get_property $pin arrival_max_$rf]
-          dict lappend measured [list $name setup $rf] \
-            [expr { [finite $slack] && [finite $delay] ? $period - $slack - $delay : "none" }]
-          set slack [get_property $pin slack_min_$rf]
-          set delay [get_property $pin arrival_min_$rf]
-          dict lappend measured [list $name hold $rf] \
-            [expr { [finite $slack] && [finite $delay] ? $delay - $slack : "none" }]
-        }
-      }
-      foreach port $timed_outputs {
-        set name [get_full_name $port]
-        set pin [sta::get_port_pin $port]
-        foreach rf {rise fall} {
-          foreach side {max min} {
-            dict lappend measured [list $name delay_$side $rf] [get_property $pin arrival_${side}_$rf]
-            dict lappend measured [list $name slew_$side $rf] [get_property $pin slew_${side}_$rf]
-          }
-        }
-      }
-      dict for {name reason} $untimed {
-        if { [dict get $direction $name] eq "input" } {
-          set slack [get_property [sta::get_port_pin [get_ports $name]] slack_max]
-          if { [finite $slack] && (![dict exists $untimed_slack $name] || $slack < [dict get $untimed_slack $name]) } {
-            dict set untimed_slack $name $slack
-          }
-        }
-      }
-      puts "point clock [number $clock_slew] data [number $data_slew] load [number $load]\
-        at [expr { [clock seconds] - $started }] s"
+  foreach {pass spef} $spef_inputs {
+    if { $pass ne [lindex $passes 0] } {
+      read_spef $spef
     }
-  }
+    foreach port [concat [all_inputs] [all_outputs]] {
+      set name [get_full_name $port]
+      dict set capacitance $pass $name [expr { [[get_nets $name] capacitance $scene max] * 1e12 }]
+    }
+    set tables {}
+    foreach data_slew $data_slews load $loads {
+      set_load $load $timed_outputs
+      read_spef $spef
+      foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew $clock_ports
+        set_input_transition $data_slew $timed_inputs
+        foreach port $timed_inputs {
+          set name [get_full_name $port]
+          set pin [sta::get_port_pin $port]
+          set period [get_property [get_clocks [dict get $related $name]] period]
+          dict set budget $name max [get_property $pin arrival_max_rise]
+          dict set budget $name min [get_property $pin arrival_min_rise]
+          foreach rf {rise fall} {
+            set slack [get_property $pin slack_max_$rf]
+            set delay [get_property $pin arrival_max_$rf]
+            dict lappend tables [list $name setup $rf] \
+              [expr { [finite $slack] && [finite $delay] ? $period - $slack - $delay : "none" }]
+            set slack [get_property $pin slack_min_$rf]
+            set delay [get_property $pin arrival_min_$rf]
+            dict lappend tables [list $name hold $rf] \
+              [expr { [finite $slack] && [finite $delay] ? $delay - $slack : "none" }]
+          }
+        }
+        foreach port $timed_outputs {
+          set name [get_full_name $port]
+          set pin [sta::get_port_pin $port]
+          foreach rf {rise fall} {
+            foreach side {max min} {
+              dict lappend tables [list $name delay_$side $rf] [get_property $pin arrival_${side}_$rf]
+              dict lappend tables [list $name slew_$side $rf] [get_property $pin slew_${side}_$rf]
+            }
+          }
+        }
+        dict for {name reason} $untimed {
+          if { [dict get $direction $name] eq "input" } {
+            set slack [get_property [sta::get_port_pin [get_ports $name]] slack_max]
+            if { [finite $slack] && (![dict exists $untimed_slack $name] || $slack < [dict get $untimed_slack $name]) } {
+              dict set untimed_slack $name $slack
+            }
+          }
+        }
+        puts "$pass point clock [number $clock_slew] data [number $data_slew] load [number $load]\
+          at [expr { [clock seconds] - $started }] s"
+      }
+    }
 
-  # Back to rows by clock transition
-  set rows [llength $clock_slews]
-  set columns [llength $data_slews]
-  dict for {key values} $measured {
-    set ordered {}
-    for { set row 0 } { $row < $rows } { incr row } {
-      for { set column 0 } { $column < $columns } { incr column } {
-        lappend ordered [lindex $values [expr { $column * $rows + $row }]]
+    # Back to rows by clock transition
+    set rows [llength $clock_slews]
+    set columns [llength $data_slews]
+    dict for {key values} $tables {
+      set ordered {}
+      for { set row 0 } { $row < $rows } { incr row } {
+        for { set column 0 } { $column < $columns } { incr column } {
+          lappend ordered [lindex $values [expr { $column * $rows + $row }]]
+        }
       }
+      dict set measured $pass $key $ordered
     }
-    dict set measured $key $ordered
   }
 
   # Anchor at the constraints' drivers. The routed net behind a pin delays a real driver more
@@ -301,74 +319,102 @@ if { [catch {
     error "$::env(DRIVER_SDC): no set_load"
   }
 
-  # The anchor needs the constraints' load in each net's reduction as well
-  read_spef $::env(SPEF_IN)
-
+  # The anchor needs the constraints' load in each net's reduction as well, so each SPEF is
+  # read again here.
   set driver_library [lindex $::env(CORNER_LIBS) 0]
   set driver_tables {}
-  set lumped {}
-  foreach name [concat $clock_names [lmap port $timed_inputs { get_full_name $port }]] {
-    if { ![dict exists $drivers $name] } {
-      error "$::env(DRIVER_SDC) gives $name no driving cell"
-    }
-    set driver [dict get $drivers $name]
-    if { ![dict exists $driver_tables $driver] } {
-      dict set driver_tables $driver [driver_tables $driver_library {*}$driver]
-    }
-    foreach rf {rise fall} {
-      dict set lumped $name $rf [lumped_drive [dict get $driver_tables $driver] $rf [dict get $capacitance $name]]
-    }
-  }
-  foreach clock [all_clocks] {
-    set source [get_full_name [get_property $clock sources]]
-    dict set clock_pin [get_name $clock] [dict get $lumped $source rise]
-    puts "clock $source lumped drive [join [lmap value [dict get $lumped $source rise] { number $value }] { ns, slew }] ns\
-      into [number [dict get $capacitance $source]] pF"
-  }
-
-  set shifts {}
-  foreach port $timed_inputs {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin $port]
-    set clock [dict get $related $name]
-    set period [get_property [get_clocks $clock] period]
-    lassign [dict get $clock_pin $clock] clock_delay clock_slew
-    foreach rf {rise fall} {
-      lassign [dict get $lumped $name $rf] data_delay data_slew
-      set slack [get_property $pin slack_max_$rf]
-      set target [expr { $period - $slack - [dict get $budget $name max] + $clock_delay - $data_delay }]
-      dict set anchors [list $name setup $rf] [list $target $clock_slew $data_slew [finite $slack]]
-      set slack [get_property $pin slack_min_$rf]
-      set target [expr { [dict get $budget $name min] + $data_delay - $clock_delay - $slack }]
-      dict set anchors [list $name hold $rf] [list $target $clock_slew $data_slew [finite $slack]]
-    }
-  }
-  foreach port $timed_outputs {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin $port]
-    lassign [dict get $clock_pin [dict get $related $name]] clock_delay clock_slew
-    foreach rf {rise fall} {
-      foreach side {max min} {
-        set arrival [get_property $pin arrival_${side}_$rf]
-        dict set anchors [list $name delay_$side $rf] [list [expr { $arrival - $clock_delay }] $clock_slew $sdc_load [finite $arrival]]
-        set slew [get_property $pin slew_${side}_$rf]
-        dict set anchors [list $name slew_$side $rf] [list $slew $clock_slew $sdc_load [finite $slew]]
+  foreach {pass spef} $spef_inputs {
+    read_spef $spef
+    set lumped {}
+    foreach name [concat $clock_names [lmap port $timed_inputs { get_full_name $port }]] {
+      if { ![dict exists $drivers $name] } {
+        error "$::env(DRIVER_SDC) gives $name no driving cell"
+      }
+      set driver [dict get $drivers $name]
+      if { ![dict exists $driver_tables $driver] } {
+        dict set driver_tables $driver [driver_tables $driver_library {*}$driver]
+      }
+      foreach rf {rise fall} {
+        dict set lumped $name $rf [lumped_drive [dict get $driver_tables $driver] $rf [dict get $capacitance $pass $name]]
       }
     }
-  }
-  dict for {key anchor} $anchors {
-    lassign $anchor target clock_slew other timed
-    set values [dict get $measured $key]
-    if { !$timed || ![all_finite $values] } {
-      continue
+    foreach clock [all_clocks] {
+      set source [get_full_name [get_property $clock sources]]
+      dict set clock_pin [get_name $clock] [dict get $lumped $source rise]
+      puts "$pass clock $source lumped drive [join [lmap value [dict get $lumped $source rise] { number $value }] { ns, slew }] ns\
+        into [number [dict get $capacitance $pass $source]] pF"
     }
-    set second [expr { [lindex $key 1] in {setup hold} ? $data_slews : $loads }]
-    set shift [expr { $target - [lookup $clock_slews $second $values $clock_slew $other] }]
-    dict set measured $key [lmap value $values { expr { $value + $shift } }]
-    dict lappend shifts [lindex $key 1] $shift
+
+    set shifts {}
+    set anchors {}
+    foreach port $timed_inputs {
+      set name [get_full_name $port]
+      set pin [sta::get_port_pin $port]
+      set clock [dict get $related $name]
+      set period [get_property [get_clocks $clock] period]
+      lassign [dict get $clock_pin $clock] clock_delay clock_slew
+      foreach rf {rise fall} {
+        lassign [dict get $lumped $name $rf] data_delay data_slew
+        set slack [get_property $pin slack_max_$rf]
+        set target [expr { $period - $slack - [dict get $budget $name max] + $clock_delay - $data_delay }]
+        dict set anchors [list $name setup $rf] [list $target $clock_slew $data_slew [finite $slack]]
+        set slack [get_property $pin slack_min_$rf]
+        set target [expr { [dict get $budget $name min] + $data_delay - $clock_delay - $slack }]
+        dict set anchors [list $name hold $rf] [list $target $clock_slew $data_slew [finite $slack]]
+      }
+    }
+    foreach port $timed_outputs {
+      set name [get_full_name $port]
+      set pin [sta::get_port_pin $port]
+      lassign [dict get $clock_pin [dict get $related $name]] clock_delay clock_slew
+      foreach rf {rise fall} {
+        foreach side {max min} {
+          set arrival [get_property $pin arrival_${side}_$rf]
+          dict set anchors [list $name delay_$side $rf] [list [expr { $arrival - $clock_delay }] $clock_slew $sdc_load [finite $arrival]]
+          set slew [get_property $pin slew_${side}_$rf]
+          dict set anchors [list $name slew_$side $rf] [list $slew $clock_slew $sdc_load [finite $slew]]
+        }
+      }
+    }
+    dict for {key anchor} $anchors {
+      lassign $anchor target clock_slew other timed
+      set values [dict get $measured $pass $key]
+      if { !$timed || ![all_finite $values] } {
+        continue
+      }
+      set second [expr { [lindex $key 1] in {setup hold} ? $data_slews : $loads }]
+      set shift [expr { $target - [lookup $clock_slews $second $values $clock_slew $other] }]
+      dict set measured $pass $key [lmap value $values { expr { $value + $shift } }]
+      dict lappend shifts [lindex $key 1] $shift
+    }
+    dict for {kind values} $shifts {
+      puts "$pass anchor shift $kind from [number [tcl::mathfunc::min {*}$values]] to [number [tcl::mathfunc::max {*}$values]] ns"
+    }
   }
-  dict for {kind values} $shifts {
-    puts "anchor shift $kind from [number [tcl::mathfunc::min {*}$values]] to [number [tcl::mathfunc::max {*}$values]] ns"
+
+  # The worse of the passes entry by entry: the larger setup and hold, late delay and slew, and
+  # the smaller early delay and slew. Fill delays the clock tree as well as the data paths, so
+  # at some inputs it adds setup slack and takes hold slack, and neither SPEF bounds every port.
+  set worse {setup max hold max delay_max max slew_max max delay_min min slew_min min}
+  set envelope {}
+  set from {}
+  dict for {key values} [dict get $measured [lindex $passes 0]] {
+    set rule [dict get $worse [lindex $key 1]]
+    set combined {}
+    for { set at 0 } { $at < [llength $values] } { incr at } {
+      set entries [lmap pass $passes { lindex [dict get $measured $pass $key] $at }]
+      if { ![all_finite $entries] } {
+        lappend combined none
+        continue
+      }
+      set value [tcl::mathfunc::$rule {*}$entries]
+      lappend combined $value
+      dict incr from "[lindex $key 1] [lindex $passes [lsearch -exact -real $entries $value]]"
+    }
+    dict set envelope $key $combined
+  }
+  dict for {source count} $from {
+    puts "envelope $source $count entries"
   }
 
   # Library text, the same arcs in both views
@@ -382,12 +428,37 @@ if { [catch {
       dict lappend buses $bus $bit
     }
   }
-  foreach side {max min} {
-    set path $::env(MODEL_[string toupper $side])
+
+  # The hand-off pair, and with MODEL_PASSES a pair of each SPEF alone
+  set views [list max $::env(MODEL_MAX) $envelope "" min $::env(MODEL_MIN) $envelope ""]
+  if { [info exists ::env(MODEL_PASSES)] } {
+    foreach pass $passes {
+      file mkdir [file join $::env(MODEL_PASSES) $pass]
+      foreach side {max min} {
+        lappend views $side [file join $::env(MODEL_PASSES) $pass ${design}_${corner}_$side.lib] [dict get $measured $pass] $pass
+      }
+    }
+  }
+
+  foreach {side path view_tables pass} $views {
+    set sources [expr { $pass eq "" ? $passes : [list $pass] }]
+    set spefs [lmap source $sources { file tail [dict get $spef_inputs $source] }]
     set lines {}
-    lappend lines "/* Generated by flow/liberty_model.tcl from [file tail $::env(LAYOUT_DEF)], [file tail $::env(SPEF_IN)]\
+    lappend lines "/* Generated by flow/liberty_model.tcl from [file tail $::env(LAYOUT_DEF)], [join $spefs {, }]\
       and [file tail $::env(MODEL_SDC)]"
     lappend lines "   at the $corner corner, [expr { $side eq "max" ? "late" : "early" }] delays; read it with read_liberty -$side beside the other view."
+    lappend lines ""
+    if { $pass eq "" } {
+      lappend lines "   Every table is the worse of the parasitics as drawn and with the chip's metal fill over"
+      lappend lines "   the L (Metal1 to TopMetal2, extracted as a grounded net), each measured and anchored on"
+      lappend lines "   its own, so that the view bounds the block filled or not. Fill delays the clock tree as"
+      lappend lines "   well as the data paths, and neither set of parasitics is the worse one at every port."
+      lappend lines "   Setup and hold values and late delays and slews are the larger of the two, early delays"
+      lappend lines "   and slews the smaller. Pin capacitance is the [expr { $side eq "max" ? "larger" : "smaller" }] of the two in this view."
+    } else {
+      lappend lines "   Measured with the $pass parasitics alone. It does not bound the block with the other"
+      lappend lines "   parasitics, and serves the model comparison's self-test."
+    }
     lappend lines ""
     lappend lines "   Setup and hold values count from the clock at the clock pin and hold the block's own"
     lappend lines "   clock tree, wires from the pins and on-chip derates. They leave out the clock uncertainty,"
@@ -478,7 +549,8 @@ if { [catch {
           lappend lines "$indent    clock : true;"
         }
         if { $pin_direction eq "input" } {
-          lappend lines "$indent    capacitance : [number [dict get $capacitance $member]];"
+          set pin_capacitance [tcl::mathfunc::$side {*}[lmap source $sources { dict get $capacitance $source $member }]]
+          lappend lines "$indent    capacitance : [number $pin_capacitance];"
           lappend lines "$indent    max_transition : [lindex $data_slews end];"
         } else {
           lappend lines "$indent    max_capacitance : [lindex $loads end];"
@@ -489,7 +561,7 @@ if { [catch {
           foreach check {setup hold} {
             set tables {}
             foreach rf {rise fall} {
-              set values [dict get $measured [list $member $check $rf]]
+              set values [dict get $view_tables [list $member $check $rf]]
               if { [all_finite $values] } {
                 lappend tables "$indent      ${rf}_constraint (check_table) {"
                 lappend tables "$indent        values ([table_values $values $columns]);"
@@ -507,8 +579,8 @@ if { [catch {
         } elseif { [dict exists $related $member] } {
           set tables {}
           foreach rf {rise fall} {
-            set delays [dict get $measured [list $member delay_$side $rf]]
-            set slews [dict get $measured [list $member slew_$side $rf]]
+            set delays [dict get $view_tables [list $member delay_$side $rf]]
+            set slews [dict get $view_tables [list $member slew_$side $rf]]
             if { [all_finite [concat $delays $slews]] } {
               lappend tables "$indent      cell_$rf (delay_table) {"
               lappend tables "$indent        values ([table_values $delays $columns]);"

@@ -370,14 +370,16 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
-# Every port of the Liberty views against the netlist with its SPEF at every corner: the views'
-# slack may lie at most 20 ps above the netlist's, for setup and for hold, and at the outputs
-# again with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner
-# by 50 ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison
-# fail at both ports, pix_ready only at the higher load.
+# Every port of the Liberty views against the netlist at every corner, once with the as-drawn SPEF
+# and once with the SPEF under the chip's metal fill: the views' slack may lie at most 20 ps above
+# the netlist's, for setup and for hold, against both, and at the outputs again with 0.005 and
+# 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner by 50 ps, and
+# pix_ready's delay in the load columns above 0.020 pF, and must see the comparison fail at both
+# ports, pix_ready only at the higher load. It must also see the slow max view of the
+# as-drawn parasitics alone fail against the filled netlist, and pass against the netlist as drawn.
 MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
   --sdc $(FUNC_LAYOUT_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
-  --jobs 3 --work $(3) --report $(4)
+  --parasitics drawn= --parasitics filled=_filled --jobs 6 --work $(3) --report $(4)
 MODEL_DAMAGED := $(FLOW_BUILD)/model_damaged
 
 $(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.py $(FLOW_MIRROR)/model_compare.tcl
@@ -390,7 +392,7 @@ $(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.p
 .PHONY: model-compare model-compare-selftest
 model-compare: $(FLOW_FINAL)/model_compare.txt
 
-model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
+model-compare-selftest: $(FLOW_FINAL)/model_compare.txt $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib
 	rm -rf $(MODEL_DAMAGED)
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
 	  --amount 0.05 --out $(MODEL_DAMAGED)/views
@@ -398,12 +400,19 @@ model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
 	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
 	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
 	  > $(MODEL_DAMAGED)/compare.log 2>&1
-	grep '^FAIL slow result inputs setup: .*(res_ready)' $(MODEL_DAMAGED)/report.txt
-	grep '^FAIL slow pixel outputs setup at 0.080 pF: .*(pix_ready)' $(MODEL_DAMAGED)/report.txt
-	grep '^PASS slow pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt
-	grep '^PASS slow pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt
+	grep -E '^FAIL slow (drawn|filled) result inputs setup: .*\(res_ready\)' $(MODEL_DAMAGED)/report.txt
+	grep -E '^FAIL slow (drawn|filled) pixel outputs setup at 0.080 pF: .*\(pix_ready\)' $(MODEL_DAMAGED)/report.txt
+	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
+	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt) -eq 2
 	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
 	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
+	mkdir -p $(MODEL_DAMAGED)/drawn_views
+	cp $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib $(HANDOFF)/$(TOP)_slow_min.lib $(MODEL_DAMAGED)/drawn_views/
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/drawn_views,slow,$(MODEL_DAMAGED)/drawn_work,$(MODEL_DAMAGED)/drawn_report.txt) \
+	  > $(MODEL_DAMAGED)/drawn_compare.log 2>&1
+	grep -E '^FAIL slow filled .* setup' $(MODEL_DAMAGED)/drawn_report.txt
+	! grep -E '^FAIL slow drawn' $(MODEL_DAMAGED)/drawn_report.txt
+	@echo "ok   model comparison fails on a slow max view of the as-drawn parasitics against the filled netlist"
 
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names

@@ -87,9 +87,11 @@ def shift_values(text, pin, timing_type, tables, delta):
         group = block[match.start():stop]
         if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", group):
             continue
+        # A table holds one quoted row per line, joined by a backslash and a newline
         def shift(values):
-            changed_values = [f"{float(value) + delta:.5f}" for value in values.group(2).replace('"', "").split(",")]
-            return f'{values.group(1)}"{",".join(changed_values)}")'
+            rows = re.findall(r'"([^"]*)"', values.group(2))
+            changed_rows = ['"' + ", ".join(f"{float(value) + delta:.5f}" for value in row.split(",")) + '"' for row in rows]
+            return f'{values.group(1)}{", ".join(changed_rows)})'
         pattern = rf'(\b(?:{"|".join(tables)})\s*\([^)]*\)\s*\{{[^}}]*?values\s*\()("[^)]*")\)'
         group, count = re.subn(pattern, shift, group, flags=re.S)
         changed += count

@@ -343,3 +343,364 @@ Open and unchecked
   only at ``pix_ready`` at the slow corner.
 - The scan-shift mode is not modelled, and no sign-off run was made on these
   views.
+
+Views that bound the block with and without metal fill
+------------------------------------------------------
+
+The block is handed over unfilled, and the chip fills over the L with the
+fill rules of the flow's platform. Run D2 showed that this fill lowers the
+setup slack at the ports and raises the hold slack at the interfaces' worst
+ports. The views above were measured on the as-drawn SPEF alone, so once the
+chip fills they promise more setup slack than the block has.
+
+Cause
+~~~~~
+
+We first held the views of the current hand-off against the netlist with the
+filled SPEF (``savory_edc_CORNER_filled.spef``, the fill written as a grounded
+net and extracted with the same rules and capacitance factors). They fail in
+63 interface checks, all of them against the filled netlist::
+
+    FAIL slow filled result outputs setup: model minus netlist at most +367 ps (res_data[9]), ...
+    FAIL slow filled scan outputs setup: model minus netlist at most +276 ps (scan_out[6]), ...
+    FAIL slow filled cad inputs hold: model minus netlist at most +61 ps (cad_data[30]), ...
+
+The outputs read up to 367 ps optimistic for setup, more than the 0.19 ns
+of D2, which compared the worst port of each interface only.
+
+A second attempt measured the max view on the filled SPEF and the min view on
+the as-drawn one. It still failed in 7 checks, at the inputs::
+
+    FAIL slow drawn cad inputs setup: model minus netlist at most +38 ps (cad_data[36]), ...
+    FAIL slow filled cad inputs hold: model minus netlist at most +44 ps (cad_data[30]), ...
+
+Fill adds capacitance to the clock tree as well as to the data wires. At
+most inputs it delays the capturing clock more than the data, so fill adds
+setup slack there and takes hold slack. At the outputs it costs setup slack
+and adds hold slack. Neither SPEF is the worse one for a whole view.
+
+Fix
+~~~
+
+``liberty_model.tcl`` now measures and anchors every table twice in one
+session per corner, once on each SPEF, and keeps the worse value of each
+entry: the larger setup value, hold value, late delay and late slew, and the
+smaller early delay and early slew. Pin capacitance is the larger of the two
+in the max view and the smaller in the min view. Each header names both SPEFs
+and says why. At the slow corner the filled SPEF gave the worse value in 745
+of 5,120 setup entries and 4,640 of 5,120 hold entries, and in every late and
+early output delay::
+
+    drawn anchor shift setup from 0.00518 to 0.02324 ns
+    filled anchor shift setup from 0.01064 to 0.02728 ns
+    envelope setup drawn 4375 entries
+    envelope setup filled 745 entries
+    envelope hold filled 4640 entries
+    envelope hold drawn 480 entries
+
+The views of each SPEF alone are written to ``build/flow/final/model_passes``
+for the self-test. ``make model-compare`` now times every corner twice, once
+on each SPEF, each netlist session with its own budgets against a session
+of the views with the same budgets, and holds the views to 20 ps above
+both.
+
+Results
+~~~~~~~
+
+Worst slack through the views less slack through the netlist, in ps, setup /
+hold, over the ports of each interface, with 0.020 pF on the outputs. A
+negative figure is pessimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - slow, as drawn
+     - slow, filled
+     - typ, as drawn
+     - typ, filled
+     - fast, as drawn
+     - fast, filled
+   * - Pixel inputs
+     - -17 / -31
+     - -26 / -17
+     - -9 / -22
+     - -19 / -11
+     - -5 / -19
+     - -13 / -6
+   * - Pixel outputs
+     - -198 / 0
+     - 0 / -162
+     - -116 / 0
+     - 0 / -92
+     - -69 / 0
+     - 0 / -56
+   * - CAD inputs
+     - -3 / -46
+     - -16 / -3
+     - -2 / -29
+     - -9 / -2
+     - -1 / -22
+     - -8 / -1
+   * - CAD outputs
+     - -138 / 0
+     - 0 / -115
+     - -82 / 0
+     - 0 / -68
+     - -49 / 0
+     - 0 / -43
+   * - Result inputs
+     - -38 / -46
+     - -19 / -31
+     - -21 / -33
+     - -16 / -16
+     - -12 / -22
+     - -11 / -10
+   * - Result outputs
+     - -105 / 0
+     - 0 / -92
+     - -65 / 0
+     - 0 / -57
+     - -42 / 0
+     - 0 / -36
+   * - Register inputs
+     - -1 / -1
+     - -6 / -1
+     - -1 / 0
+     - -3 / -1
+     - 0 / 0
+     - -2 / 0
+   * - Register outputs
+     - -18 / 0
+     - 0 / -15
+     - -10 / 0
+     - 0 / -8
+     - -6 / 0
+     - 0 / -5
+   * - Scan, clk inputs
+     - -15 / -13
+     - -16 / -12
+     - -8 / -8
+     - -12 / -6
+     - -4 / -4
+     - -7 / -4
+   * - Scan, clk outputs
+     - -150 / 0
+     - 0 / -122
+     - -89 / 0
+     - 0 / -71
+     - -54 / 0
+     - 0 / -46
+   * - Scan, reg_clk inputs
+     - -50 / -6
+     - -6 / -39
+     - -28 / -3
+     - -3 / -20
+     - -15 / -2
+     - -2 / -11
+   * - Scan, reg_clk outputs
+     - -59 / 0
+     - 0 / -46
+     - -34 / 0
+     - 0 / -26
+     - -19 / 0
+     - 0 / -16
+
+With the outputs at 0.005 and 0.08 pF, every output reads at most 1 ps above
+the netlist against either SPEF. The max views now read up to 199 ps below
+the unfilled block for setup at the outputs (``pix_ready``, slow), and the
+min views up to 162 ps below the filled block for hold. That is the price of
+one pair of views for both cases. A chip that knows it fills can close on
+the filled netlist instead.
+
+The views of the current hand-off against the filled netlist (before) and
+the new ones (after), in ps, setup / hold, at 0.020 pF. Against the netlist
+as drawn the views of the current hand-off read at most 5 ps above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - slow, before
+     - slow, after
+     - typ, before
+     - typ, after
+     - fast, before
+     - fast, after
+   * - Pixel inputs
+     - +29 / +45
+     - -26 / -17
+     - +13 / +27
+     - -19 / -11
+     - +7 / +19
+     - -13 / -6
+   * - Pixel outputs
+     - +198 / -162
+     - 0 / -162
+     - +116 / -92
+     - 0 / -92
+     - +69 / -56
+     - 0 / -56
+   * - CAD inputs
+     - +9 / +61
+     - -16 / -3
+     - -1 / +39
+     - -9 / -2
+     - -5 / +26
+     - -8 / -1
+   * - CAD outputs
+     - +138 / -115
+     - 0 / -115
+     - +82 / -68
+     - 0 / -68
+     - +49 / -43
+     - 0 / -43
+   * - Result inputs
+     - +19 / +16
+     - -19 / -31
+     - +5 / +17
+     - -16 / -16
+     - +1 / +12
+     - -11 / -10
+   * - Result outputs
+     - +367 / -92
+     - 0 / -92
+     - +214 / -57
+     - 0 / -57
+     - +127 / -36
+     - 0 / -36
+   * - Register inputs
+     - +53 / +9
+     - -6 / -1
+     - +29 / +5
+     - -3 / -1
+     - +17 / +3
+     - -2 / 0
+   * - Register outputs
+     - +55 / -15
+     - 0 / -15
+     - +32 / -8
+     - 0 / -8
+     - +18 / -5
+     - 0 / -5
+   * - Scan, clk inputs
+     - +68 / +28
+     - -16 / -12
+     - +44 / +20
+     - -12 / -6
+     - +21 / +15
+     - -7 / -4
+   * - Scan, clk outputs
+     - +276 / -122
+     - 0 / -122
+     - +164 / -71
+     - 0 / -71
+     - +98 / -46
+     - 0 / -46
+   * - Scan, reg_clk inputs
+     - +44 / -33
+     - -6 / -39
+     - +24 / -16
+     - -3 / -20
+     - +13 / -9
+     - -2 / -11
+   * - Scan, reg_clk outputs
+     - +59 / -46
+     - 0 / -46
+     - +34 / -26
+     - 0 / -26
+     - +19 / -16
+     - 0 / -16
+
+Self-tests
+~~~~~~~~~~
+
+``make model-compare-selftest`` made the slow views 50 ps optimistic at
+``res_ready`` and at ``pix_ready`` above 0.020 pF as before, and saw both
+fail, against the filled SPEF, where these ports are tight::
+
+    FAIL slow filled result inputs setup: model minus netlist at most +31 ps (res_ready), ...
+    FAIL slow filled pixel outputs setup at 0.080 pF: model minus netlist at most +50 ps (pix_ready), ...
+
+It then paired the slow max view of the as-drawn SPEF alone with the
+hand-off min view, and saw 22 setup checks fail against the filled netlist
+and none fail as drawn::
+
+    FAIL slow filled result outputs setup: model minus netlist at most +367 ps (res_data[9]), ...
+    ok   model comparison fails on a slow max view of the as-drawn parasitics against the filled netlist
+
+``make handoff`` read the new views back against the as-drawn SPEF and
+passed (181 passed, 0 failed), the setup pessimism being allowed there.
+``make handoff-selftest`` had stopped with a ``ValueError`` since the views
+gained their load axis, because its damage step read each table as one
+quoted row. With each row shifted on its own it passed, with the model
+damage at ``reg_rdata[30]`` (from -18 to +50 ps at the slow corner)::
+
+    ok   read-back fails: slow: cad inputs, budget
+    ok   read-back fails: slow: register outputs, setup slack of the model less the netlist's -55.3 to +50.0 ps ...
+
+Run and cost
+~~~~~~~~~~~~
+
+Run: in the worktree at ``8aa8701`` (``986222f`` for ``make
+handoff-selftest``) with the build folder ``/var/cache/savory-build-h7``, a
+copy of the main build (layout of ``5e5a84d``), with ``-o`` on the final
+DEF, GDS and netlist so that nothing of the layout was redone. The fill copy, the three filled extractions (``make
+-j3``, two threads each), the views (``make -j3`` of the three max views, one
+thread each), ``make model-compare``, ``make handoff``, ``make
+model-compare-selftest`` and ``make handoff-selftest`` were run in that order.
+The extractions and the views were started from the same scripts shortly
+before they were committed. The comparison of the views of the current
+hand-off was run by hand with the comparison's own command and ``--jobs 2``,
+on a copy of those views taken before the rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+   * - Fill copy
+     - not in the hand-off
+     - 5 s
+   * - Filled extractions, three corners side by side
+     - not in the hand-off
+     - 102 s
+   * - Liberty views, three corners side by side
+     - 276 s (run above)
+     - 444 s
+   * - ``make model-compare``
+     - 161 s
+     - 111 s, six sessions at a time
+   * - ``make model-compare-selftest``
+     - 126 s
+     - 254 s
+   * - Read-back in ``make handoff``
+     - not timed
+     - 132 s
+   * - ``make handoff-selftest``
+     - did not run
+     - 123 s
+
+Within the sign-off target's ``make -j 3`` the hand-off gains about five
+minutes (the copy, the extractions and the longer views), and the two
+comparison targets about one and a half. These are sums of the figures
+above, not a timed sign-off run.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The fill is the flow platform's fill on a copy of our layout, written as
+  a grounded net, which is the pessimistic end for coupling. The chip's own
+  fill, its rules and floating fill were not modelled.
+- The read-back judges the views against the as-drawn SPEF only, and does
+  not read the filled SPEFs. The model comparison reads them, but nothing
+  checks that they annotate every net.
+- At the slow corner about 40 inputs read 10 to 59 ps below even the
+  netlist that is worse at that port (``scan_in[3]`` by 59 ps for setup,
+  ``pix_data[5]`` by 49 ps for hold), where views of one SPEF read within
+  6 ps of it. Pin capacitance taken from the other SPEF, and rise and fall
+  entries taken from different SPEFs, are likely causes. This was not
+  traced.
+- Scan shift is still not modelled, and no sign-off run was made on these
+  views.

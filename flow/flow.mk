@@ -212,20 +212,24 @@ $(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_
 timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
 
 # Liberty per corner, a max and a min view, one corner per session. The writer times the routed
-# netlist with its SPEF from the constraints without the ports' driving cells, and anchors its
-# tables at the drivers and loads of the full constraints.
+# netlist with each SPEF, as drawn and with the chip's metal fill, from the constraints without
+# the ports' driving cells, anchors its tables at the drivers and loads of the full constraints,
+# and keeps the worse value of the two in every entry. It also writes the views of each SPEF
+# alone into MODEL_PASSES, for the model comparison's self-test.
 HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
+MODEL_PASSES := $(FLOW_FINAL)/model_passes
 $(HANDOFF_MODEL_SDC): $(FUNC_LAYOUT_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) \
-    $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
+$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib $(MODEL_PASSES)/drawn/$(TOP)_%_max.lib: $(FINAL_DEF) \
+    $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%_filled.spef $(HANDOFF_MODEL_SDC) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) SPEF_IN=$(HANDOFF)/$(TOP)_$*.spef CORNER=$* DESIGN=$(TOP) \
-	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib \
-	  timeout 1800 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) CORNER=$* DESIGN=$(TOP) \
+	  SPEF_INPUTS="drawn $(HANDOFF)/$(TOP)_$*.spef filled $(HANDOFF)/$(TOP)_$*_filled.spef" \
+	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib MODEL_PASSES=$(MODEL_PASSES) \
+	  timeout 2400 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
-	grep '^anchor shift' $(FLOW_FINAL)/model_$*.log
+	grep -E '^(\w+ anchor shift|envelope)' $(FLOW_FINAL)/model_$*.log
 	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_max.lib
 	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_min.lib
 
@@ -280,7 +284,7 @@ HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mod
 # A max and a min Liberty view per corner, which the read-back takes as a pair by name
 HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner)_max.lib $(HANDOFF)/$(TOP)_$(corner)_min.lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) \
-  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+  $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner)_filled.spef)
 
 # Power grid description by query of the final DEF: strap regions, via stacks, macro grids and
 # supply pins, as JSON and CSV
@@ -366,14 +370,16 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
-# Every port of the Liberty views against the netlist with its SPEF at every corner: the views'
-# slack may lie at most 20 ps above the netlist's, for setup and for hold, and at the outputs
-# again with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner
-# by 50 ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison
-# fail at both ports, pix_ready only at the higher load.
+# Every port of the Liberty views against the netlist at every corner, once with the as-drawn SPEF
+# and once with the SPEF under the chip's metal fill: the views' slack may lie at most 20 ps above
+# the netlist's, for setup and for hold, against both, and at the outputs again with 0.005 and
+# 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner by 50 ps, and
+# pix_ready's delay in the load columns above 0.020 pF, and must see the comparison fail at both
+# ports, pix_ready only at the higher load. It must also see the slow max view of the
+# as-drawn parasitics alone fail against the filled netlist, and pass against the netlist as drawn.
 MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
   --sdc $(FUNC_LAYOUT_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
-  --jobs 3 --work $(3) --report $(4)
+  --parasitics drawn= --parasitics filled=_filled --jobs 6 --work $(3) --report $(4)
 MODEL_DAMAGED := $(FLOW_BUILD)/model_damaged
 
 $(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.py $(FLOW_MIRROR)/model_compare.tcl
@@ -386,7 +392,7 @@ $(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.p
 .PHONY: model-compare model-compare-selftest
 model-compare: $(FLOW_FINAL)/model_compare.txt
 
-model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
+model-compare-selftest: $(FLOW_FINAL)/model_compare.txt $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib
 	rm -rf $(MODEL_DAMAGED)
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
 	  --amount 0.05 --out $(MODEL_DAMAGED)/views
@@ -394,12 +400,19 @@ model-compare-selftest: $(FLOW_FINAL)/model_compare.txt
 	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
 	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
 	  > $(MODEL_DAMAGED)/compare.log 2>&1
-	grep '^FAIL slow result inputs setup: .*(res_ready)' $(MODEL_DAMAGED)/report.txt
-	grep '^FAIL slow pixel outputs setup at 0.080 pF: .*(pix_ready)' $(MODEL_DAMAGED)/report.txt
-	grep '^PASS slow pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt
-	grep '^PASS slow pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt
+	grep -E '^FAIL slow (drawn|filled) result inputs setup: .*\(res_ready\)' $(MODEL_DAMAGED)/report.txt
+	grep -E '^FAIL slow (drawn|filled) pixel outputs setup at 0.080 pF: .*\(pix_ready\)' $(MODEL_DAMAGED)/report.txt
+	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
+	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt) -eq 2
 	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
 	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
+	mkdir -p $(MODEL_DAMAGED)/drawn_views
+	cp $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib $(HANDOFF)/$(TOP)_slow_min.lib $(MODEL_DAMAGED)/drawn_views/
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/drawn_views,slow,$(MODEL_DAMAGED)/drawn_work,$(MODEL_DAMAGED)/drawn_report.txt) \
+	  > $(MODEL_DAMAGED)/drawn_compare.log 2>&1
+	grep -E '^FAIL slow filled .* setup' $(MODEL_DAMAGED)/drawn_report.txt
+	! grep -E '^FAIL slow drawn' $(MODEL_DAMAGED)/drawn_report.txt
+	@echo "ok   model comparison fails on a slow max view of the as-drawn parasitics against the filled netlist"
 
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names
@@ -460,7 +473,7 @@ clean-flow:
 -include flow/ir.mk
 include flow/physical.mk
 -include flow/em.mk
--include flow/fill.mk
+include flow/fill.mk
 
 # The kit's full deck (its extra rules) on the final GDS, in 4 x 2 tiles with a 20 um border
 # run side by side, since the deck runs flat on one core. The sign-off command's own run of

@@ -192,7 +192,8 @@ macros.
      - 14 of 50 seeds failed, then 50 passed
    * - V2
      - ``f3a2c03``
-     - Liberty max and min views of the F3 layout, every port within 6 ps of the netlist
+     - Liberty max and min views of the F3 layout, bounding it as drawn and
+       filled, no port above the netlist by more than 1 ps
      - not timed
      - not timed
      - not timed

@@ -220,6 +220,15 @@ macros.
      - density: 119 markers without fill, 57 with; 8 windows stand over
        the L with fill (2 metal, 6 Activ)
      - none
+   * - R2
+     - ``f3a2c03``
+     - clean clone of ``c3b2368``, make signoff and --release, SIGNOFF PASS, release 1.1
+     - +0.556
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

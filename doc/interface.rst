@@ -189,8 +189,8 @@ ignore writes, and writes to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 31:16 = 0x5EDC, 15:8 = LANES, 7:0 = 0x01
-     - 0x5EDC0401
+     - 31:16 = 0x5EDC, 15:8 = LANES, 7:0 = revision 0x02
+     - 0x5EDC0402
    * - 0x01
      - CTRL
      - RW
@@ -234,7 +234,7 @@ ignore writes, and writes to read-only registers are ignored.
    * - 0x09
      - FAIL_COUNT
      - RO
-     - result records sent with pass 0
+     - result records sent with pass 0 and no segment 0
      - 0
    * - 0x0A
      - STALL_COUNT
@@ -246,8 +246,21 @@ ignore writes, and writes to read-only registers are ignored.
      - RW
      - 31:0 free for the host, for example to test the port's data lines
      - 0
+   * - 0x0C
+     - NOSEG_COUNT
+     - RO
+     - result records sent with no segment 1
+     - 0
 
-Counters are 32 bits and wrap. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
+Counters are 32 bits and wrap. Every result record adds one to RESULT_COUNT
+and to at most one of FAIL_COUNT and NOSEG_COUNT, so RESULT_COUNT equals
+FAIL_COUNT plus NOSEG_COUNT plus the records that passed, modulo 2^32, at any
+time after a core reset or COUNT_CLEAR. A record with no segment (extra
+material or a particle) has pass 0 but is counted only in NOSEG_COUNT.
+
+Revision 0x01 (release 1.1) read 0x5EDC0401 at ID, counted every record
+with pass 0 in FAIL_COUNT, no-segment records included, and read 0 at
+address 0x0C. The host tells the revisions apart by ID bits 7:0. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
 4 and 5 edge queue macros 0 and 1, 6 directory, 7 .. 10 segment banks 0 .. 3,
 11 tolerance table. BIST_DONE rises when a march ends, and BIST_PASS is 1
 when no bit of BIST_FAIL is set. Both clear when BIST is entered again, and on
@@ -292,7 +305,11 @@ Where requests meet
    * - THRESHOLD written during a frame
      - Takes effect at the next ``pix_sof``.
    * - COUNT_CLEAR in the same cycle as a count event
-     - The counter reads 0 afterwards; the event is not counted.
+     - The counter reads 0 afterwards; the event is not counted. A counter
+       counts an event one ``clk`` cycle after it (a record counts one cycle
+       after the edge that moves it), so a clear performed by the core in
+       that cycle drops the event too. The event is then missing from every
+       counter that it would have reached, RESULT_COUNT included.
    * - ERROR written with 1 in the cycle that sets the same bit
      - The bit stays set.
    * - Core reset during a register read or write

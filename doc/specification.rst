@@ -733,3 +733,52 @@ The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
 register that the first full sign-off run (F1) asked for. The outline was
 fixed at the same time (see Floorplan). A later change to the RTL needs a
 reason from a report, a review or a failing test.
+
+Revision 0x02 (ECO 1)
+---------------------
+
+Revision 0x01 counted every result record with pass 0 in FAIL_COUNT. The
+inspection software must tell an edge point that has no CAD segment in reach
+(extra material or a particle) from a measured point outside its band, so
+revision 0x02 counts the two apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 0x01
+     - Revision 0x02
+   * - ID (0x00)
+     - 0x5EDC0401
+     - 0x5EDC0402
+   * - FAIL_COUNT (0x09)
+     - records with pass 0
+     - records with pass 0 and no segment 0
+   * - NOSEG_COUNT (0x0C)
+     - unlisted, reads 0
+     - records with no segment 1, 32 bits, reset 0, wraps
+
+NOSEG_COUNT is cleared by a core reset and by COUNT_CLEAR like the other
+counters, with the same rule when a clear meets an event. The result record,
+every port, pin, clock, mode and macro stay as they were.
+
+In the RTL, the result handshake gives three events instead of two: a
+record, a failed record (pass 0, no segment 0) and a no-segment record
+(no segment 1). The event register of the control registers gains one bit,
+and NOSEG_COUNT is a counter beside FAIL_COUNT, in the same process, with the
+same reset, clear and enable. The changed RTL, model and testbench are kept
+as patches on the released files, which stay as they are so that the
+released layout can always be rebuilt.
+
+The change is made as an ECO on the released routed layout. A synthesis of
+the patched RTL gives the new and changed registers by name. Their fan-in
+logic is copied into the routed database, and logic left without a load is
+removed. The 33 new flops (NOSEG_COUNT and the new event bit) are scan flops
+on the clock net and reset of the neighbouring counters, and are added to
+the scan chain that holds those counters, which stays within 5% of the
+other ``clk`` chains. The same ECO removes the eight tie cells that drive
+nothing and adds spare cells for metal-only fixes: about 1% of the placed
+logic cells, in clusters of a few gates and one scan flop, spread over the
+standard-cell area in proportion to the logic around them, inputs tied low,
+outputs open. Unchanged cells keep their places, and only the changed nets
+are routed again.

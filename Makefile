@@ -78,3 +78,5 @@ signoff: synth
 	$(MAKE) --no-print-directory ir-report ir-report-selftest
 	$(MAKE) --no-print-directory em-report em-report-selftest path-excerpt-selftest
 	$(MAKE) --no-print-directory handoff-package handoff-selftest
+
+include eco/eco.mk

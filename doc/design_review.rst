@@ -203,3 +203,93 @@ counts per edge, the macro-to-register setup (about 0.7 ns of slack at the
 slow corner), the shared bank address, the 16-bit running minimum, the 1.6%
 drop limit at the virus power, the binding of clock and port limits by name
 and mode, and the BIST-enable rule and A_DLY tie of the SRAM datasheet.
+
+Revision 0x02
+-------------
+
+The plan of revision 0x02 (the specification's section "Revision 0x02
+(ECO 1)") and its RTL patch were read in the same way before the RTL work,
+with the released layout's DEF and chain list at hand. The rows below are
+its faults. The cases worked through and found sound were COUNT_CLEAR one
+cycle before, in and after the cycle of a no-segment record, a no-segment
+record across a core reset, reads of 0x0C and ID in the first cycle after
+each reset, the counters' sum across wrap, clear and reset, the chain
+balance with 33 more flops (4.0% against the 5% rule) and the eight tie
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - E-1
+     - About 60 to 100 spare scan flops with their pins tied low would
+       stand in no chain, so the floorplan check and the scan shift
+       simulation reject the netlist, and an unclocked flop could count as
+       an unconstrained endpoint.
+     - serious
+     - Spare flops stay off the clock tree and out of the chains, as the
+       plan asks, so that a metal-only fix can use them anywhere. The
+       project's chain checks exempt cells of the spare prefix by name,
+       with that reason, and still fail on any other unchained flop.
+     - Floorplan and scan checks on the ECO layout, and the ECO sign-off
+       run (constrained, structure).
+     - open
+   * - E-2
+     - The counters' clock leaves have 18 free fanout slots, their reset
+       buffers 17 and their ``scan_en`` leaves none, against 33 new flops.
+       A flop hung on a nearby ``clk_front`` leaf would be stopped outside
+       inspect mode and miss a COUNT_CLEAR written in idle.
+     - serious
+     - The new flops go on leaves of the counters' own (ungated) clock,
+       reset and ``scan_en`` nets, with new leaf buffers where a net is
+       full, and the skew is checked again.
+     - Electrical and clock checks of the ECO sign-off run, the clock skew
+       check, the scan check, and the bench case that clears the counters
+       in idle after no-segment records.
+     - open
+   * - E-3
+     - Every register read passes ``u_bridge.read_data``, in a file that
+       the patch does not touch. An ECO limited to the patched files would
+       still read 0x5EDC0401 at ID and 0 at 0x0C.
+     - serious
+     - The changed registers are found by comparing the two synthesized
+       netlists, not from the patch. New: ``noseg_count[31:0]`` and
+       ``event_seen[4]``. Changed: ``event_seen[2]`` and
+       ``read_data[31:0]``.
+     - Equivalence of the ECO netlist with the patched RTL's netlist and
+       with the RTL, and the bench run ``regs``.
+     - open
+   * - E-4
+     - The new logic reaches ``res_data[54]`` at about (847, 847) um and the
+       result handshake from the counters at about (1,450, 180) um. The
+       released layout needed buffers on the same path for ``res_data[53]``.
+     - serious
+     - The ECO buffers and repairs the new and changed nets only, with the
+       frozen flow's margins, and taps ``res_ready`` behind its input
+       buffer.
+     - Slack and electrical checks of the ECO sign-off run at every
+       corner, and the port budgets of ``res_data`` and ``res_ready``.
+     - open
+   * - E-5
+     - The host reads the three counters in three accesses, about 72
+       ``clk`` cycles apart at most, so under traffic the sum read back can
+       be off by the records moved meanwhile.
+     - minor
+     - The interface states the sum for a drained pipeline, and the order
+       (FAIL_COUNT and NOSEG_COUNT before RESULT_COUNT) under which
+       RESULT_COUNT is at least their sum under traffic.
+     - The bench's sum assertion at the end of every run, after the drain.
+     - open
+   * - E-6
+     - The plan named no rebuild of the hand-off views, although the ECO
+       changes the routed design and so every view drawn from it.
+     - minor
+     - The hand-off set is built from the ECO layout and read back.
+     - ``make handoff`` read-back and view comparison on the ECO layout.
+     - open

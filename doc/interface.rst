@@ -254,8 +254,11 @@ ignore writes, and writes to read-only registers are ignored.
 
 Counters are 32 bits and wrap. Every result record adds one to RESULT_COUNT
 and to at most one of FAIL_COUNT and NOSEG_COUNT, so RESULT_COUNT equals
-FAIL_COUNT plus NOSEG_COUNT plus the records that passed, modulo 2^32, at any
-time after a core reset or COUNT_CLEAR. A record with no segment (extra
+FAIL_COUNT plus NOSEG_COUNT plus the records that passed, modulo 2^32, once
+the pipeline has drained. The three counters are read in three accesses, so
+under traffic the host should read FAIL_COUNT and NOSEG_COUNT before
+RESULT_COUNT, and RESULT_COUNT is then at least their sum plus the passed
+records counted so far. A record with no segment (extra
 material or a particle) has pass 0 but is counted only in NOSEG_COUNT.
 
 Revision 0x01 (release 1.1) read 0x5EDC0401 at ID, counted every record

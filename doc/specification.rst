@@ -771,14 +771,30 @@ as patches on the released files, which stay as they are so that the
 released layout can always be rebuilt.
 
 The change is made as an ECO on the released routed layout. A synthesis of
-the patched RTL gives the new and changed registers by name. Their fan-in
-logic is copied into the routed database, and logic left without a load is
-removed. The 33 new flops (NOSEG_COUNT and the new event bit) are scan flops
-on the clock net and reset of the neighbouring counters, and are added to
-the scan chain that holds those counters, which stays within 5% of the
+the patched RTL gives the new and changed registers by name, found by
+comparing it with the released synthesis rather than read from the patch,
+because the register bridge's read data (``u_bridge.read_data``, in a file
+that the patch leaves alone) captures the read multiplexer. The new
+registers are ``u_regs.noseg_count[31:0]`` and ``u_regs.event_seen[4]``,
+the changed ones ``u_regs.event_seen[2]`` and ``u_bridge.read_data[31:0]``.
+Their fan-in logic is copied into the routed database, and logic left
+without a load is removed. The new nets are buffered and repaired with the
+margins of the released flow, and nothing else is repaired. The new
+result-side taps are long (``res_data[54]`` leaves the result register near
+the middle of the die, the counters sit near the south edge), so they get
+their own buffers rather than loading the port nets.
+
+The 33 new flops (NOSEG_COUNT and the new event bit) are scan flops on the
+ungated ``clk`` tree like the other counters, never on a gated branch such
+as ``clk_front``, which stops outside inspect mode and would miss a
+COUNT_CLEAR written in idle. They take the counters' reset and
+``scan_en``, with new leaf buffers where a net has no fanout to spare, and
+join the scan chain that holds those counters, which stays within 5% of the
 other ``clk`` chains. The same ECO removes the eight tie cells that drive
 nothing and adds spare cells for metal-only fixes: about 1% of the placed
 logic cells, in clusters of a few gates and one scan flop, spread over the
 standard-cell area in proportion to the logic around them, inputs tied low,
-outputs open. Unchanged cells keep their places, and only the changed nets
+outputs open. The spare flops stay off the clock tree and out of the scan
+chains, so that a fix can take one anywhere, and the project's chain checks
+leave out cells of the spare prefix by name. Unchanged cells keep their places, and only the changed nets
 are routed again.

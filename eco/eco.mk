@@ -7,7 +7,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco-source eco-source-check
+.PHONY: eco-source eco-source-check eco-model-check
 
 # The copy is synchronized by content, so a file keeps its time unless the
 # patches change its text, and what is built from it is rebuilt only then.
@@ -28,3 +28,8 @@ eco-source-check: eco-source
 	git diff --quiet HEAD -- rtl tb model tests || { echo "released sources differ from the commit"; exit 1; }
 	@echo "$(words $(ECO_PATCHES)) patches apply; changed files:"
 	@for dir in rtl tb model tests; do diff -rq $$dir $(ECO_SRC)/$$dir | sed 's/^Files //; s/ and .*//'; done || true
+
+# Model checks and test data of the patched copy
+eco-model-check: eco-source
+	cd $(ECO_SRC) && $(PYTHON) model/check_model.py
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check

@@ -229,6 +229,16 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
+   * - B3
+     - ``7d38502`` with the RTL patch of ECO 1
+     - RTL simulation, bench of revision 0x02
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 12 of 12 runs pass; fails on the released RTL and on three wrong
+       copies; 21 of 21 faults in the changed logic caught
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -42,11 +42,13 @@ $(SYNTH_SDC): $(SDC_FILES)
 clean:
 	rm -rf $(SYNTH_DIR) $(TOOL_BUILD_DIRS)
 
-# Continuous integration: model and data, function, synthesis, placement,
-# equivalence of the placed netlist, early sign-off and the floorplan targets
+# Continuous integration: model and data, function of the released RTL and
+# of revision 0x02's patched copy, synthesis, placement, equivalence of the
+# placed netlist, early sign-off and the floorplan targets
 PYTHON ?= python3
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/savory_edc.toml
+ECO_SIGNOFF_CONFIG := signoff/savory_edc_eco1.toml
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
@@ -56,6 +58,9 @@ ci-function:
 	$(PYTHON) model/gen_cases.py --check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco-model-check
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
+	  --out build/signoff/ci_eco1_function -j $(THREADS)
 
 ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci

@@ -211,27 +211,46 @@ $(FLOW_FINAL)/timing_shift_%.rpt: $(FINAL_DEF) $(HANDOFF)/$(TOP)_%.spef $(SHIFT_
 .PHONY: timing
 timing: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/timing_func_$(corner).rpt $(FLOW_FINAL)/timing_shift_$(corner).rpt)
 
-# Liberty per corner, a max and a min view, one corner per session. The writer times the routed
-# netlist with each SPEF, as drawn and with the chip's metal fill, from the constraints without
-# the ports' driving cells, anchors its tables at the drivers and loads of the full constraints,
-# and keeps the worse value of the two in every entry. It also writes the views of each SPEF
-# alone into MODEL_PASSES, for the model comparison's self-test.
-HANDOFF_MODEL_SDC := $(FLOW_FINAL)/model.sdc
+# Liberty per mode and corner, a max and a min view, one corner per session. The writer times
+# the routed netlist with each SPEF, as drawn and with the chip's metal fill, from the mode's
+# constraints without the ports' driving cells, anchors its tables at the drivers and loads of
+# the full constraints, and keeps the worse value of the two in every entry. It also writes the
+# views of each SPEF alone into MODEL_PASSES, for the model comparison's self-test. The
+# functional views are savory_edc_CORNER_{max,min}.lib, the shift views
+# savory_edc_CORNER_shift_{max,min}.lib.
+VIEW_MODES := func shift
+view_suffix_func :=
+view_suffix_shift := _shift
+layout_sdc_func := $(FUNC_LAYOUT_SDC)
+layout_sdc_shift := $(SHIFT_SDC)
+model_sdc = $(FLOW_FINAL)/model$(view_suffix_$(1)).sdc
+view_name = $(TOP)_$(2)$(view_suffix_$(1))
 MODEL_PASSES := $(FLOW_FINAL)/model_passes
-$(HANDOFF_MODEL_SDC): $(FUNC_LAYOUT_SDC)
-	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%_max.lib $(HANDOFF)/$(TOP)_%_min.lib $(MODEL_PASSES)/drawn/$(TOP)_%_max.lib: $(FINAL_DEF) \
-    $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%_filled.spef $(HANDOFF_MODEL_SDC) $(FUNC_LAYOUT_SDC) $(FLOW_MIRROR)/liberty_model.tcl
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$*)" LAYOUT_DEF=$(FINAL_DEF) \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) DRIVER_SDC=$(FUNC_LAYOUT_SDC) CORNER=$* DESIGN=$(TOP) \
-	  SPEF_INPUTS="drawn $(HANDOFF)/$(TOP)_$*.spef filled $(HANDOFF)/$(TOP)_$*_filled.spef" \
-	  MODEL_MAX=$(HANDOFF)/$(TOP)_$*_max.lib MODEL_MIN=$(HANDOFF)/$(TOP)_$*_min.lib MODEL_PASSES=$(MODEL_PASSES) \
-	  timeout 2400 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl > $(FLOW_FINAL)/model_$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_FINAL)/model_$*.log; exit 1; }
-	grep -E '^(\w+ anchor shift|envelope)' $(FLOW_FINAL)/model_$*.log
-	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_max.lib
-	grep -q 'cell ($(TOP))' $(HANDOFF)/$(TOP)_$*_min.lib
+define liberty_view_rules
+$(call model_sdc,$(1)): $(layout_sdc_$(1))
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(foreach corner,$(LAYOUT_CORNERS),$(call liberty_view_rule,$(1),$(corner)))
+endef
+
+define liberty_view_rule
+$(HANDOFF)/$(call view_name,$(1),$(2))_max.lib $(HANDOFF)/$(call view_name,$(1),$(2))_min.lib \
+    $(MODEL_PASSES)/drawn/$(call view_name,$(1),$(2))_max.lib &: $(FINAL_DEF) $(HANDOFF)/$(TOP)_$(2).spef \
+    $(HANDOFF)/$(TOP)_$(2)_filled.spef $(call model_sdc,$(1)) $(layout_sdc_$(1)) $(FLOW_MIRROR)/liberty_model.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CORNER_LIBS="$(call corner_libs,$(2))" LAYOUT_DEF=$(FINAL_DEF) \
+	  MODEL_SDC=$(call model_sdc,$(1)) DRIVER_SDC=$(layout_sdc_$(1)) MODE=$(1) CORNER=$(2) DESIGN=$(TOP) \
+	  SPEF_INPUTS="drawn $(HANDOFF)/$(TOP)_$(2).spef filled $(HANDOFF)/$(TOP)_$(2)_filled.spef" \
+	  MODEL_MAX=$(HANDOFF)/$(call view_name,$(1),$(2))_max.lib MODEL_MIN=$(HANDOFF)/$(call view_name,$(1),$(2))_min.lib \
+	  MODEL_PASSES=$(MODEL_PASSES) timeout 2400 openroad -exit -no_init -threads 1 $(FLOW_MIRROR)/liberty_model.tcl \
+	  > $(FLOW_FINAL)/model_$(2)$(view_suffix_$(1)).log 2>&1 \
+	  || { tail -n 20 $(FLOW_FINAL)/model_$(2)$(view_suffix_$(1)).log; exit 1; }
+	grep -E '^(\w+ anchor shift|envelope)' $(FLOW_FINAL)/model_$(2)$(view_suffix_$(1)).log
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(call view_name,$(1),$(2))_max.lib
+	grep -q 'cell ($(TOP))' $(HANDOFF)/$(call view_name,$(1),$(2))_min.lib
+
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call liberty_view_rules,$(mode))))
 
 # Block LEF: the abstract's pins, and obstructions over the L alone
 $(HANDOFF)/$(TOP).lef: $(FINAL_DEF) $(FLOW_MIRROR)/abstract.tcl $(FLOW_MIRROR)/block_lef.py
@@ -281,8 +300,9 @@ $(HANDOFF_SDC_WORK)/%.txt: $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK
 
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode).txt)
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SDC_WORK)/$(mode)_$(corner).sdc))
-# A max and a min Liberty view per corner, which the read-back takes as a pair by name
-HANDOFF_MODELS := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner)_max.lib $(HANDOFF)/$(TOP)_$(corner)_min.lib)
+# A max and a min Liberty view per mode and corner, which the read-back takes as a pair by name
+HANDOFF_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(LAYOUT_CORNERS), \
+  $(HANDOFF)/$(call view_name,$(mode),$(corner))_max.lib $(HANDOFF)/$(call view_name,$(mode),$(corner))_min.lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) \
   $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner)_filled.spef)
 
@@ -299,10 +319,12 @@ $(HANDOFF_GRID) &: $(FINAL_DEF) $(FLOW_MIRROR)/grid_description.py
 	tail -n 1 $(FLOW_FINAL)/grid_description.log
 
 # Read-back of every view, LEF and GDS in KLayout, Liberty, SPEF and both sets of constraints in
-# OpenSTA: hand-off folder, corners, work folder, report, modes
+# OpenSTA: hand-off folder, corners, work folder, report, modes. Every mode's Liberty views are
+# read back against that mode's netlist session.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 READBACK = $(KLAYOUT_PYTHON) flow/handoff_readback.py check --handoff $(1) --netlist $(1)/$(TOP).v \
   --def $(FINAL_DEF) $(foreach mode,$(5),--mode $(mode)=$(FLOW_MIRROR)/constraints/$(mode).sdc) \
+  $(foreach mode,$(5),--views $(mode)=$(view_suffix_$(mode))) \
   $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") --jobs 3 --work $(3) --report $(4)
 READBACK_INPUTS := $(FINAL_DEF) $(addprefix $(FLOW_MIRROR)/,handoff_readback.py handoff_readback.tcl handoff_sdc.py \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) constraints/common.sdc)
@@ -370,21 +392,28 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID)
 	  > $(HANDOFF_DAMAGED)/grid.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/grid.log; exit 1; }
 	$(KLAYOUT_PYTHON) flow/test_handoff_readback.py grid --grid $(HANDOFF_DAMAGED)/grid/$(TOP)_grid.json
 
-# Every port of the Liberty views against the netlist at every corner, once with the as-drawn SPEF
-# and once with the SPEF under the chip's metal fill: the views' slack may lie at most 20 ps above
-# the netlist's, for setup and for hold, against both, and at the outputs again with 0.005 and
-# 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner by 50 ps, and
-# pix_ready's delay in the load columns above 0.020 pF, and must see the comparison fail at both
-# ports, pix_ready only at the higher load. It must also see the slow max view of the
-# as-drawn parasitics alone fail against the filled netlist, and pass against the netlist as drawn.
+# Every port of the Liberty views against the netlist at every corner, in both modes, once with
+# the as-drawn SPEF and once with the SPEF under the chip's metal fill: the views' slack may lie at
+# most 20 ps above the netlist's, for setup and for hold, against both, and at the outputs again
+# with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner by 50
+# ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison fail at
+# both ports, pix_ready only at the higher load. It must see the slow max view of the as-drawn
+# parasitics alone fail against the filled netlist, and pass against the netlist as drawn. In the
+# shift views it lowers the setup of SHIFT_DAMAGE_INPUT and the delays of SHIFT_DAMAGE_OUTPUT by
+# 50 ps at the slow corner, and must see both fail.
+MODEL_COMPARE_JOBS ?= 4
 MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
-  --sdc $(FUNC_LAYOUT_SDC) $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
-  --parasitics drawn= --parasitics filled=_filled --jobs 6 --work $(3) --report $(4)
+  $(foreach mode,$(5),--mode $(mode)=$(layout_sdc_$(mode)) --views $(mode)=$(view_suffix_$(mode))) \
+  $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
+  --parasitics drawn= --parasitics filled=_filled --jobs $(MODEL_COMPARE_JOBS) --work $(3) --report $(4)
 MODEL_DAMAGED := $(FLOW_BUILD)/model_damaged
+SHIFT_DAMAGE_INPUT := scan_in[1]
+SHIFT_DAMAGE_OUTPUT := scan_out[7]
 
-$(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FLOW_MIRROR)/model_compare.py $(FLOW_MIRROR)/model_compare.tcl
+$(FLOW_FINAL)/model_compare.txt: $(HANDOFF_VIEWS) $(FUNC_LAYOUT_SDC) $(SHIFT_SDC) $(FLOW_MIRROR)/model_compare.py \
+    $(FLOW_MIRROR)/model_compare.tcl
 	rm -rf $(FLOW_FINAL)/model_compare
-	$(call MODEL_COMPARE,$(HANDOFF),$(LAYOUT_CORNERS),$(FLOW_FINAL)/model_compare,$@.tmp) \
+	$(call MODEL_COMPARE,$(HANDOFF),$(LAYOUT_CORNERS),$(FLOW_FINAL)/model_compare,$@.tmp,$(VIEW_MODES)) \
 	  > $(FLOW_FINAL)/model_compare.log 2>&1 || { grep -E '^(FAIL|MODEL)' $(FLOW_FINAL)/model_compare.log; exit 1; }
 	grep -E '^MODEL' $@.tmp
 	mv $@.tmp $@
@@ -398,21 +427,33 @@ model-compare-selftest: $(FLOW_FINAL)/model_compare.txt $(MODEL_PASSES)/drawn/$(
 	  --amount 0.05 --out $(MODEL_DAMAGED)/views
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/views --corner slow --port pix_ready \
 	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
-	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt) \
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt,func) \
 	  > $(MODEL_DAMAGED)/compare.log 2>&1
-	grep -E '^FAIL slow (drawn|filled) result inputs setup: .*\(res_ready\)' $(MODEL_DAMAGED)/report.txt
-	grep -E '^FAIL slow (drawn|filled) pixel outputs setup at 0.080 pF: .*\(pix_ready\)' $(MODEL_DAMAGED)/report.txt
-	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
-	test $$(grep -cE '^PASS slow (drawn|filled) pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt) -eq 2
+	grep -E '^FAIL func slow (drawn|filled) result inputs setup: .*\(res_ready\)' $(MODEL_DAMAGED)/report.txt
+	grep -E '^FAIL func slow (drawn|filled) pixel outputs setup at 0.080 pF: .*\(pix_ready\)' $(MODEL_DAMAGED)/report.txt
+	test $$(grep -cE '^PASS func slow (drawn|filled) pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
+	test $$(grep -cE '^PASS func slow (drawn|filled) pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt) -eq 2
 	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
 	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
 	mkdir -p $(MODEL_DAMAGED)/drawn_views
 	cp $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib $(HANDOFF)/$(TOP)_slow_min.lib $(MODEL_DAMAGED)/drawn_views/
-	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/drawn_views,slow,$(MODEL_DAMAGED)/drawn_work,$(MODEL_DAMAGED)/drawn_report.txt) \
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/drawn_views,slow,$(MODEL_DAMAGED)/drawn_work,$(MODEL_DAMAGED)/drawn_report.txt,func) \
 	  > $(MODEL_DAMAGED)/drawn_compare.log 2>&1
-	grep -E '^FAIL slow filled .* setup' $(MODEL_DAMAGED)/drawn_report.txt
-	! grep -E '^FAIL slow drawn' $(MODEL_DAMAGED)/drawn_report.txt
+	grep -E '^FAIL func slow filled .* setup' $(MODEL_DAMAGED)/drawn_report.txt
+	! grep -E '^FAIL func slow drawn' $(MODEL_DAMAGED)/drawn_report.txt
 	@echo "ok   model comparison fails on a slow max view of the as-drawn parasitics against the filled netlist"
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --suffix _shift --corner slow \
+	  --port '$(SHIFT_DAMAGE_INPUT)' --amount 0.05 --out $(MODEL_DAMAGED)/shift_views
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/shift_views --suffix _shift --corner slow \
+	  --port '$(SHIFT_DAMAGE_OUTPUT)' --amount 0.05 --out $(MODEL_DAMAGED)/shift_views
+	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/shift_views,slow,$(MODEL_DAMAGED)/shift_work,$(MODEL_DAMAGED)/shift_report.txt,shift) \
+	  > $(MODEL_DAMAGED)/shift_compare.log 2>&1
+	grep -E '^FAIL shift slow (drawn|filled) \w+ inputs setup: .*\($(subst [,\[,$(subst ],\],$(SHIFT_DAMAGE_INPUT)))\)' \
+	  $(MODEL_DAMAGED)/shift_report.txt
+	grep -E '^FAIL shift slow (drawn|filled) \w+ outputs setup: .*\($(subst [,\[,$(subst ],\],$(SHIFT_DAMAGE_OUTPUT)))\)' \
+	  $(MODEL_DAMAGED)/shift_report.txt
+	! grep -E '^FAIL shift slow .* hold' $(MODEL_DAMAGED)/shift_report.txt
+	@echo "ok   model comparison fails on slow shift views 50 ps optimistic at $(SHIFT_DAMAGE_INPUT) setup and $(SHIFT_DAMAGE_OUTPUT) delay"
 
 # Grid, IR and read-back tables of the integration notes, from the hand-off folder of a run
 # that the run table names

@@ -3,8 +3,8 @@
 
 LEF and GDS are read in KLayout. OpenSTA reads the SPEF onto the netlist under the project's
 constraints and, in a traced session of its own, under the hand-off SDC, once per mode and
-corner, and each corner's Liberty model alone. Every finding is printed as PASS or FAIL, and any
-FAIL, or anything that can't be read, exits 1. With 'manifest' it lists the hand-off folder with a checksum for every file.
+corner, and the Liberty views of each mode and corner alone. Every finding is printed as PASS or
+FAIL, and any FAIL, or anything that can't be read, exits 1. With 'manifest' it lists the hand-off folder with a checksum for every file.
 """
 
 import argparse
@@ -348,10 +348,10 @@ def handoff_sdc(folder, top, mode, corner):
     return [os.path.join(folder, name) for name in names if os.path.exists(os.path.join(folder, name))]
 
 
-def liberty_models(folder, top, corner):
+def liberty_models(folder, top, corner, suffix=""):
     """A corner's model as one file or as a max/min pair, whichever the folder holds."""
-    single = os.path.join(folder, f"{top}_{corner}.lib")
-    pair = [os.path.join(folder, f"{top}_{corner}_{side}.lib") for side in ("max", "min")]
+    single = os.path.join(folder, f"{top}_{corner}{suffix}.lib")
+    pair = [os.path.join(folder, f"{top}_{corner}{suffix}_{side}.lib") for side in ("max", "min")]
     present = [path for path in [single] + pair if os.path.exists(path)]
     if present == [single]:
         return {"READBACK_LIBERTY": single}, present
@@ -367,7 +367,7 @@ def netlist_session(corner, mode, view, args, work):
                    "READBACK_NETLIST": os.path.abspath(args.netlist),
                    "READBACK_SPEF": os.path.abspath(os.path.join(args.handoff, f"{args.top}_{corner}.spef")),
                    "READBACK_WRITE_SDC": os.path.abspath(os.path.join(work, f"written_{view}_{mode}_{corner}.sdc")),
-                   "READBACK_MEAN": "1" if mode == args.model_mode else "0"}
+                   "READBACK_MEAN": "1" if mode in args.views else "0"}
     trace = None
     if view == "project":
         environment["READBACK_SDC"] = os.path.abspath(args.modes[mode])
@@ -383,8 +383,8 @@ def netlist_session(corner, mode, view, args, work):
     return code, output, trace
 
 
-def liberty_session(corner, args, work, project):
-    """The model alone with the budgets that the func session of the project's constraints measured."""
+def liberty_session(corner, mode, args, work, project):
+    """The mode's model alone with the budgets that the mode's session of the project's constraints measured."""
     output = project[1]
     clocks = {}
     for line in re.findall(r"^clock (.*)$", output, re.M):
@@ -394,17 +394,18 @@ def liberty_session(corner, args, work, project):
     case = dict(zip(*[iter(re.search(r"^case (.*)$", output, re.M).group(1).split())] * 2))
     groups = parse_groups(output)
     drivers = []
-    found = handoff_sdc(args.handoff, args.top, args.model_mode, corner)
+    found = handoff_sdc(args.handoff, args.top, mode, corner)
     if found:
         with open(found[0]) as handle:
             drivers = [line.strip() for line in handle if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
     if not drivers:
         return {"clocks": clocks, "groups": groups, "code": 1, "output": "Error: no set_driving_cell or set_load lines"}
-    model_sdc = os.path.join(work, f"model_{corner}.sdc")
+    suffix = args.views[mode]
+    model_sdc = os.path.join(work, f"model_{corner}{suffix}.sdc")
     model_constraints(model_sdc, clocks, case, groups, drivers)
-    folder = os.path.join(work, corner)
+    folder = os.path.join(work, corner + suffix)
     os.makedirs(folder, exist_ok=True)
-    models, present = liberty_models(args.handoff, args.top, corner)
+    models, present = liberty_models(args.handoff, args.top, corner, suffix)
     if models is None:
         return {"clocks": clocks, "groups": groups, "code": 1, "files": present,
                 "output": f"Error: no model or an incomplete max/min pair: {[os.path.basename(p) for p in present]}"}
@@ -412,7 +413,7 @@ def liberty_session(corner, args, work, project):
         "READBACK_TOP": args.top, "TMPDIR": os.environ.get("TMPDIR", "/tmp"),
         "CORNER_LIBS": " ".join(args.corner_libs[corner]), "READBACK_VIEW": "liberty",
         "READBACK_MODEL_SDC": os.path.abspath(model_sdc), "READBACK_WORK": os.path.abspath(folder)} | models,
-        os.path.join(work, f"liberty_{corner}.log"), os.path.abspath(args.script))
+        os.path.join(work, f"liberty_{corner}{suffix}.log"), os.path.abspath(args.script))
     return {"clocks": clocks, "groups": groups, "code": code, "output": output, "files": present}
 
 
@@ -498,7 +499,7 @@ def supply_pins(path):
     return plain, power
 
 
-def judge_corner(findings, corner, args, sessions, model, ports, physical_only, table):
+def judge_corner(findings, corner, args, sessions, models, ports, physical_only, table):
     for mode in args.modes:
         code, output, _ = sessions[(mode, "project")]
         findings.check(code == 0, f"{corner} {mode}: session with the project's constraints ran"
@@ -536,8 +537,6 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
         if project[0] == 0:
             handoff_ports[mode] = judge_handoff(findings, corner, mode, args, project, sessions[(mode, "handoff")],
                                                 parse_groups(project[1]))
-    netlist = parse_ports(output)
-    groups = parse_groups(output)
     for mode in args.modes:
         if sessions[(mode, "project")][0] == 0:
             project_ports = parse_ports(sessions[(mode, "project")][1])
@@ -548,9 +547,19 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
                 row |= {"interface": interfaces.get(port, "none"), "project_setup": values["max"], "project_hold": values["min"]}
                 row |= {f"handoff_{SIDE[d]}": (handoff_ports.get(mode) or {}).get(port, {}).get(d) for d in ("max", "min")}
 
-    # Liberty model: name, pins, supplies, and the port budgets closed through the model as through the netlist
+    for mode in args.views:
+        code, output, _ = sessions[(mode, "project")]
+        if code == 0:
+            label = corner if mode == args.model_mode else f"{corner} {mode}"
+            judge_liberty(findings, label, corner, mode, args, models[mode], ports, parse_ports(output),
+                          parse_groups(output), table)
+
+
+def judge_liberty(findings, label, corner, mode, args, model, ports, netlist, groups, table):
+    """Liberty views of one mode: name, pins, supplies, and the port budgets closed through them as through the netlist."""
     code, output = model["code"], model["output"]
-    if not findings.check(code == 0, f"{corner}: Liberty session ran"
+    suffix = args.views[mode]
+    if not findings.check(code == 0, f"{label}: Liberty session ran"
                           + (f" ({' and '.join(os.path.basename(path) for path in model.get('files', []))})" if code == 0
                              else f": {last_error(output)}")):
         return
@@ -558,12 +567,12 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
     stems = {os.path.basename(path)[:-4] for path in files}
     libraries = re.findall(r"^library (\S+)$", output, re.M)
     cells = re.findall(r"^cell (\S+)$", output, re.M)
-    findings.check(len(libraries) == len(files) and set(libraries) <= stems | {f"{args.top}_{corner}"}
+    findings.check(len(libraries) == len(files) and set(libraries) <= stems | {f"{args.top}_{corner}{suffix}"}
                    and cells.count(args.top) == len(files),
-                   f"{corner}: Liberty reads as {' and '.join(libraries) or 'no library'} with one cell {args.top} each")
+                   f"{label}: Liberty reads as {' and '.join(libraries) or 'no library'} with one cell {args.top} each")
     pins = dict(re.findall(r"^pin (\S+) (\S+)$", output, re.M))
     bits = {name: direction for name, direction in pins.items() if name not in SUPPLIES}
-    findings.check(bits == ports, f"{corner}: Liberty pins equal the netlist's ports in name and direction"
+    findings.check(bits == ports, f"{label}: Liberty pins equal the netlist's ports in name and direction"
                    + describe_difference(set(bits), set(ports))
                    + "".join(f"; {name} is {bits[name]}" for name in sorted(set(bits) & set(ports)) if bits[name] != ports[name]))
     wrong = []
@@ -574,18 +583,18 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
             wrong.append(f"{os.path.basename(path)} has " + " and ".join(
                 ([f"plain pins {' and '.join(sorted(set(plain)))}"] if plain else [])
                 + ([f"no pg_pin {' or '.join(missing)}"] if missing else [])))
-    findings.check(not wrong, f"{corner}: Liberty gives VDD and VSS as pg_pin groups" + (": " + "; ".join(wrong) if wrong else ""))
-    findings.note(f"{corner}: register clock arrival (early, mean, late) " + ", ".join(
+    findings.check(not wrong, f"{label}: Liberty gives VDD and VSS as pg_pin groups" + (": " + "; ".join(wrong) if wrong else ""))
+    findings.note(f"{label}: register clock arrival (early, mean, late) " + ", ".join(
         f"{name} {clock['early']:.3f} / {clock['mean']:.3f} / {clock['late']:.3f} ns of {clock['period']:g} ns"
         for name, clock in model["clocks"].items()))
 
     try:
         through_model = parse_ports(output)
     except ValueError as error:
-        findings.check(False, f"{corner}: Liberty port slacks: {error}")
+        findings.check(False, f"{label}: Liberty port slacks: {error}")
         return
     for port, values in through_model.items():
-        row = table.setdefault((corner, args.model_mode, port), {"direction": values["direction"]})
+        row = table.setdefault((corner, mode, port), {"direction": values["direction"]})
         row |= {"model_setup": values["max"], "model_hold": values["min"]}
     for (name, direction), group in groups.items():
         worst, parts = {}, []
@@ -594,7 +603,7 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
             worst[delay] = [min((value for value in values if value is not None), default=None) for values in zip(*slacks)]
             parts.append(f"{delay} {fmt(worst[delay][0])} (netlist {fmt(worst[delay][1])})")
         passed = all(value is not None and value >= 0 for values in worst.values() for value in values)
-        findings.check(passed, f"{corner}: {name} {direction}s, budget {group['budget']:g} ns on {group['clock']}: "
+        findings.check(passed, f"{label}: {name} {direction}s, budget {group['budget']:g} ns on {group['clock']}: "
                        f"model slack {', '.join(parts)}")
         for delay in ("max", "min"):
             excess, missing = [], []
@@ -605,12 +614,12 @@ def judge_corner(findings, corner, args, sessions, model, ports, physical_only, 
                 else:
                     excess.append((a - b, port))
             if not excess:
-                findings.check(False, f"{corner}: {name} {direction}s, {SIDE[delay]}: no port timed through the model")
+                findings.check(False, f"{label}: {name} {direction}s, {SIDE[delay]}: no port timed through the model")
                 continue
             high, low = max(excess), min(excess)
             over = [port for value, port in excess if value > MODEL_OPTIMISM]
             findings.check(not over and not missing,
-                           f"{corner}: {name} {direction}s, {SIDE[delay]} slack of the model less the netlist's "
+                           f"{label}: {name} {direction}s, {SIDE[delay]} slack of the model less the netlist's "
                            f"{ps(low[0])} to {ps(high[0])} ps (most optimistic {high[1]}"
                            + (f"; {len(over)} of {len(excess)} ports over {ps(MODEL_OPTIMISM)} ps" if over else "")
                            + (f"; untimed {', '.join(missing[:3])}" if missing else "") + ")")
@@ -669,14 +678,16 @@ def readback(args):
         sessions = {key: future.result() for key, future in running.items()}
         models = {}
         for corner in args.corners:
-            project = sessions[(corner, args.model_mode, "project")]
-            if project[0] == 0:
-                models[corner] = pool.submit(liberty_session, corner, args, work, project)
+            for mode in args.views:
+                project = sessions[(corner, mode, "project")]
+                if project[0] == 0:
+                    models[(corner, mode)] = pool.submit(liberty_session, corner, mode, args, work, project)
         for corner in args.corners:
-            model = models[corner].result() if corner in models else {"code": None, "output": "not run"}
             judge_corner(findings, corner, args, {(mode, view): sessions[(corner, mode, view)]
                                                   for mode in args.modes for view in ("project", "handoff")},
-                         model, ports, physical_only, table)
+                         {mode: models[(corner, mode)].result() if (corner, mode) in models
+                          else {"code": None, "output": "not run"} for mode in args.views},
+                         ports, physical_only, table)
     write_port_table(os.path.join(work, "ports.csv"), table)
 
     verdict = "READBACK FAIL" if findings.failed else "READBACK PASS"
@@ -698,6 +709,10 @@ DESCRIPTIONS = [
     (r"\.v$", "gate netlist without physical-only cells (fill, antenna diodes)"),
     (r"_(func|shift)(?:_(slow|typ|fast))?\.sdc$",
      lambda mode, corner: f"constraints of the {mode} mode in plain SDC, " + (f"{corner} corner" if corner else "every corner")),
+    (r"_(slow|typ|fast)_shift_(max|min)\.lib$",
+     lambda corner, side: f"Liberty timing model, scan shift mode, {corner} corner"
+     + {"max": ", late arcs for setup", "min": ", early arcs for hold"}[side]
+     + ", the worse of the parasitics as drawn and with metal fill"),
     (r"_(slow|typ|fast)(?:_(max|min))?\.lib$",
      lambda corner, side: f"Liberty timing model, functional mode, {corner} corner"
      + {None: "", "max": ", late arcs for setup", "min": ", early arcs for hold"}[side]
@@ -783,9 +798,12 @@ def main():
     check.add_argument("--netlist", required=True, help="hand-off netlist, the reference for ports")
     check.add_argument("--def", dest="def_path", required=True, help="final DEF, for the outline")
     check.add_argument("--mode", dest="mode_specs", action="append", required=True,
-                       help="MODE=SDC: a mode and the project's constraint file of it; the first mode's models are read")
+                       help="MODE=SDC: a mode and the project's constraint file of it")
     check.add_argument("--corner", dest="corner_specs", action="append", required=True,
                        help="CORNER=LIB[,LIB...]: a corner and the cell and macro Liberty files of its netlist session")
+    check.add_argument("--views", dest="view_specs", action="append", default=[],
+                       help="MODE=SUFFIX: the mode's Liberty views are TOP_CORNER<SUFFIX>_{max,min}.lib "
+                       "(default: the first mode's, without suffix)")
     check.add_argument("--macro-prefix", default="RM_IHPSG13_1P_")
     check.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_readback.tcl"))
     check.add_argument("--jobs", type=int, default=3, help="OpenSTA sessions at a time")
@@ -806,6 +824,10 @@ def main():
     args.corners = list(args.corner_libs)
     args.modes = dict(spec.partition("=")[::2] for spec in args.mode_specs)
     args.model_mode = next(iter(args.modes))
+    args.views = dict(spec.partition("=")[::2] for spec in args.view_specs) or {args.model_mode: ""}
+    unknown = sorted(set(args.views) - set(args.modes))
+    if unknown:
+        raise SystemExit(f"views of modes without constraints: {', '.join(unknown)}")
     return readback(args)
 
 

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Holds the Liberty views of the block to the netlist with its SPEF, port by port.
 
-For each corner and each set of parasitics (as drawn, and under the chip's metal fill), one
-OpenSTA session times the netlist with that SPEF and the hand-off constraints, and a second times
-the max and min views in a wrapper top with the constraints' drivers and loads and the budgets of
-that netlist session. A port passes where the views' slack is at most BAR above the netlist's, for
-setup and for hold, against every set of parasitics. The outputs are compared again at each of
-LOADS, with a netlist session of its own per load. With 'damage' it writes a copy of the views
-with one port made optimistic.
+For each mode, each corner and each set of parasitics (as drawn, and under the chip's metal fill),
+one OpenSTA session times the netlist with that SPEF and the mode's constraints, and a second times
+the mode's max and min views in a wrapper top with the constraints' drivers and loads and the
+budgets of that netlist session. A port passes where the views' slack is at most BAR above the
+netlist's, for setup and for hold, against every set of parasitics. A port that one side times
+and the other does not fails. The outputs are compared again at each of LOADS, with a netlist
+session of its own per load. With 'damage' it writes a copy of the views with one port made
+optimistic.
 """
 
 import argparse
@@ -116,16 +117,17 @@ def model_constraints(path, output, sdc):
     return groups
 
 
-def corner_sessions(corner, parasitics, args):
+def corner_sessions(mode, corner, parasitics, args):
     base = {"COMPARE_TOP": args.top, "CORNER_LIBS": " ".join(args.corner_libs[corner]),
             "TMPDIR": os.environ.get("TMPDIR", "/tmp")}
-    work = os.path.join(args.work, corner, parasitics)
+    work = os.path.join(args.work, mode, corner, parasitics)
     os.makedirs(work, exist_ok=True)
     spef = os.path.join(args.handoff, f"{args.top}_{corner}{args.parasitics[parasitics]}.spef")
     if not os.path.isfile(spef):
         return {"error": f"no SPEF {spef}"}
     netlist_session = base | {
-        "COMPARE_VIEW": "netlist", "COMPARE_NETLIST": args.netlist, "COMPARE_SDC": args.sdc, "COMPARE_SPEF": spef,
+        "COMPARE_VIEW": "netlist", "COMPARE_NETLIST": args.netlist, "COMPARE_SDC": args.modes[mode],
+        "COMPARE_SPEF": spef,
     }
     code, output = run_sta(netlist_session, os.path.join(work, "netlist.log"), args.script)
     if code != 0:
@@ -138,13 +140,13 @@ def corner_sessions(corner, parasitics, args):
         if code != 0:
             return {"error": f"netlist session at {load} pF: {last_error(loaded_output)}"}
         netlist_loaded[load] = parse_ports(loaded_output)
-    groups = model_constraints(os.path.join(work, "model.sdc"), output, args.sdc)
+    groups = model_constraints(os.path.join(work, "model.sdc"), output, args.modes[mode])
     wrapper(os.path.join(work, "model_top.v"), args.top, {name: port["direction"] for name, port in netlist.items()})
     code, output = run_sta(base | {
         "COMPARE_VIEW": "model", "COMPARE_WRAPPER": os.path.join(work, "model_top.v"),
         "COMPARE_MODEL_SDC": os.path.join(work, "model.sdc"),
-        "COMPARE_MAX": os.path.join(args.models, f"{args.top}_{corner}_max.lib"),
-        "COMPARE_MIN": os.path.join(args.models, f"{args.top}_{corner}_min.lib"),
+        "COMPARE_MAX": view_path(args.models, args.top, corner, args.suffixes.get(mode, ""), "max"),
+        "COMPARE_MIN": view_path(args.models, args.top, corner, args.suffixes.get(mode, ""), "min"),
         "COMPARE_LOADS": " ".join(f"{load}" for load in LOADS),
     }, os.path.join(work, "model.log"), args.script)
     if code != 0:
@@ -152,6 +154,10 @@ def corner_sessions(corner, parasitics, args):
     warnings = [line for line in output.splitlines() if line.startswith(("Warning", "[WARNING"))]
     return {"netlist": netlist, "model": parse_ports(output), "groups": groups, "warnings": warnings,
             "netlist_loaded": netlist_loaded, "model_loaded": parse_ports(output, "loaded")}
+
+
+def view_path(folder, top, corner, suffix, side):
+    return os.path.join(folder, f"{top}_{corner}{suffix}_{side}.lib")
 
 
 def last_error(output):
@@ -162,7 +168,7 @@ def last_error(output):
 def judge(corner, result, report):
     """Port lines and one line per interface and check; the count of failures.
 
-    The corner is named with its parasitics, as in 'slow filled'.
+    The corner is named with its mode and parasitics, as in 'func slow filled'.
     """
     failed = 0
     if "error" in result:
@@ -181,9 +187,13 @@ def judge(corner, result, report):
                 continue
             for side, check in (("max", "setup"), ("min", "hold")):
                 differences = []
+                untimed = 0
                 for port in ports:
                     model = models.get(port, {}).get(side)
                     netlist = netlists.get(port, {}).get(side)
+                    if model is None and netlist is None and port in models and port in netlists:
+                        untimed += 1
+                        continue
                     if model is None or netlist is None:
                         report.append(f"FAIL {corner} {port} {check}{where}: slack model {fmt(model)}, "
                                       f"netlist {fmt(netlist)}")
@@ -194,6 +204,8 @@ def judge(corner, result, report):
                     report.append(f"port {corner} {port} {check}{where} model {model:+.3f} netlist {netlist:+.3f} "
                                   f"difference {difference * 1000:+.0f} ps")
                 if not differences:
+                    if untimed:
+                        report.append(f"note {corner} {name} {direction}s {check}{where}: no port timed on either side")
                     continue
                 worst, worst_port = max(differences)
                 least, least_port = min(differences)
@@ -201,7 +213,8 @@ def judge(corner, result, report):
                 failed += not passed
                 report.append(f"{'PASS' if passed else 'FAIL'} {corner} {name} {direction}s {check}{where}: "
                               f"model minus netlist at most {worst * 1000:+.0f} ps ({worst_port}), "
-                              f"at least {least * 1000:+.0f} ps ({least_port}), {len(differences)} ports")
+                              f"at least {least * 1000:+.0f} ps ({least_port}), {len(differences)} ports"
+                              + (f", {untimed} untimed on both sides" if untimed else ""))
     return failed
 
 
@@ -215,15 +228,19 @@ def check(args):
         corner, _, libs = spec.partition("=")
         args.corner_libs[corner] = libs.replace(",", " ").split()
     args.parasitics = dict(spec.partition("=")[::2] for spec in args.parasitics_specs)
+    args.modes = dict(spec.partition("=")[::2] for spec in args.mode_specs)
+    args.suffixes = dict(spec.partition("=")[::2] for spec in args.view_specs)
     os.makedirs(args.work, exist_ok=True)
     report = [f"# Generated by flow/model_compare.py from the views in {args.models}, against the parasitics "
-              + ", ".join(f"{name} ({args.top}_CORNER{suffix}.spef)" for name, suffix in args.parasitics.items())]
+              + ", ".join(f"{name} ({args.top}_CORNER{suffix}.spef)" for name, suffix in args.parasitics.items()),
+              "# Views by mode: " + ", ".join(f"{mode} {args.top}_CORNER{args.suffixes.get(mode, '')}_{{max,min}}.lib "
+                                             f"against {os.path.basename(sdc)}" for mode, sdc in args.modes.items())]
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        sessions = {(corner, parasitics): pool.submit(corner_sessions, corner, parasitics, args)
-                    for corner in args.corner_libs for parasitics in args.parasitics}
-        for (corner, parasitics), session in sessions.items():
-            failed += judge(f"{corner} {parasitics}", session.result(), report)
+        sessions = {(mode, corner, parasitics): pool.submit(corner_sessions, mode, corner, parasitics, args)
+                    for mode in args.modes for corner in args.corner_libs for parasitics in args.parasitics}
+        for (mode, corner, parasitics), session in sessions.items():
+            failed += judge(f"{mode} {corner} {parasitics}", session.result(), report)
     verdict = f"MODEL COMPARE {'FAIL' if failed else 'PASS'}: {failed} failed, bar {BAR * 1000:.0f} ps"
     report.append(verdict)
     with open(args.report, "w") as handle:
@@ -242,7 +259,7 @@ def damage(args):
     """
     os.makedirs(args.out, exist_ok=True)
     for side in ("max", "min"):
-        source = os.path.join(args.models, f"{args.top}_{args.corner}_{side}.lib")
+        source = view_path(args.models, args.top, args.corner, args.suffix, side)
         with open(source) as handle:
             text = handle.read()
         if side == "max":
@@ -304,7 +321,10 @@ def main():
     checking.add_argument("--models", required=True, help="folder with the max and min views of each corner")
     checking.add_argument("--top", default="savory_edc")
     checking.add_argument("--netlist", required=True)
-    checking.add_argument("--sdc", required=True, help="hand-off constraints")
+    checking.add_argument("--mode", dest="mode_specs", action="append", required=True,
+                          help="MODE=SDC: a mode and its constraints, inlined as sign-off reads them")
+    checking.add_argument("--views", dest="view_specs", action="append", default=[],
+                          help="MODE=SUFFIX: the mode's views are TOP_CORNER<SUFFIX>_{max,min}.lib")
     checking.add_argument("--corner", dest="corner_specs", action="append", required=True,
                           help="CORNER=LIB[,LIB...]: a corner and its cell and macro Liberty files")
     checking.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_compare.tcl"))
@@ -315,6 +335,7 @@ def main():
     damaging.add_argument("--models", required=True)
     damaging.add_argument("--top", default="savory_edc")
     damaging.add_argument("--corner", required=True)
+    damaging.add_argument("--suffix", default="", help="the views are TOP_CORNER<SUFFIX>_{max,min}.lib")
     damaging.add_argument("--port", required=True)
     damaging.add_argument("--amount", type=float, default=0.05)
     damaging.add_argument("--above", type=float, default=0.0, help="an output's load columns above this load, pF")

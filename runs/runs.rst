@@ -229,6 +229,16 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
+   * - V3
+     - ``f3a2c03``
+     - Liberty max and min views of the scan shift mode of the R2 layout,
+       as drawn and filled, no port above the netlist by more than 1 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

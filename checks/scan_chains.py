@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_file")
     parser.add_argument("netlist")
+    parser.add_argument("--spare-prefix", help="scan flops whose names start so are spares and stay out of the chains")
     args = parser.parse_args()
 
     chains = read_chains(args.chain_file)
@@ -56,13 +57,16 @@ def main():
             errors.append(f"chain {chain}: {len(twice)} flops also in an earlier chain")
         seen.update(members)
     unchained = flops - seen
+    spares = {name for name in unchained if args.spare_prefix and name.startswith(args.spare_prefix)}
+    unchained -= spares
     if unchained:
         errors.append(f"{len(unchained)} scan flops of the netlist are in no chain, for example {min(unchained)}")
     if errors:
         sys.exit("\n".join(errors))
 
     print(" ".join(f"+chain{chain}={len(members)}" for chain, (_, members) in sorted(chains.items())))
-    print(f"{len(flops)} scan flops in {len(chains)} chains", file=sys.stderr)
+    print(f"{len(flops) - len(spares)} scan flops in {len(chains)} chains"
+          + (f", {len(spares)} spare scan flops outside them" if args.spare_prefix else ""), file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -9,7 +9,13 @@ and the specification gives the function and the main sizes.
 Every view comes from one routed layout. ``make handoff`` writes the views,
 the power grid description and their read-back into ``build/flow/handoff/``,
 and ``make handoff-package`` adds the IR drop maps and a manifest once the
-sign-off run has finished and ``make ir-report`` has drawn the maps. Figures
+sign-off run has finished and ``make ir-report`` has drawn the maps. The
+set of revision 0x02 is built the same way from the database of ECO 1, with
+``HANDOFF_SOURCE=eco1`` on each of these targets, into
+``build/eco1/handoff/`` (the layout flow's notes give the variables). Its
+manifest names the revision and says whether its LEF is byte-identical to
+that of revision 0x01, in which case the chip keeps its floorplan and
+routing around the block. Figures
 name their run from the run table. F3 is the sign-off of the widened grid
 (setup slack +0.556 ns, hold slack +0.093 ns, 100.9 mW and a worst drop of
 3.48 mV under the virus). R2, the clean rebuild of release 1.1, has exactly
@@ -1028,13 +1034,18 @@ Views
        grounded metal
    * - ``savory_edc_grid.json``, ``_straps.csv``, ``_supply_pins.csv``
      - power grid description
+   * - ``savory_edc_scan_chains.txt``
+     - the eight scan chains as stitched: chain, clock, length and the flops
+       of each
    * - ``virus_VDD.png``, ``virus_VSS.png``, ``virus_windows.csv``
      - IR drop maps and window table under the power virus
    * - ``readback.txt``
      - the read-back of the views
    * - ``MANIFEST.txt``
-     - commit and state of the tree, the sign-off run and its verdict, and
-       every file with its sha256 and a line on what it is
+     - commit and state of the tree, the source DEF and the revision, whether
+       the LEF is byte-identical to that of revision 0x01, the sign-off run
+       and its verdict, and every file with its sha256 and a line on what it
+       is
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
 fast (1.32 V, -40 C for the cells, -55 C for the SRAMs) corners. Sign-off
@@ -1128,13 +1139,18 @@ modes, and the two sessions write back the same 2,120 constraint lines. The
 LEF, GDS and SPEF checks pass. No port reads more than 1 ps above the
 netlist through the views, at any corner, as drawn or filled. The largest
 pessimism comes from the fill bound: 198 ps of setup at ``pix_ready`` for
-the block as drawn, at the slow corner (run V2).
+the block as drawn, at the slow corner (run V2). The shift views read no port
+more than 1 ps above the netlist in the shift mode either, and through them
+the scan inputs keep at least 84 ps of hold slack at the fast corner, where
+the netlist has 106 ps (run V3).
 
 The physical netlist is held to the GDS by its own check (``make
 physical-netlist``): the same masters with the same number of instances in
-the GDS's top cell and in the netlist, and every supply pin of every
-instance on ``VDD`` or ``VSS``. ``make physical-netlist-selftest`` shows it
-failing on a netlist with one antenna diode left out.
+the GDS's top cell and in the netlist, every component of the routed DEF as
+an instance of the same master, spare cells included, and every supply pin
+of every instance on ``VDD`` or ``VSS``. ``make physical-netlist-selftest``
+shows it failing on a netlist with one antenna diode left out and on one
+with a filler renamed.
 
 Not read back: the GDS against the LEF shape by shape, the signal
 connections of the physical netlist (no LVS was run against it), and the IR

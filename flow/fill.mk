@@ -1,7 +1,7 @@
 # Metal fill on a copy of the routed layout: the hand-off parasitics with fill, and the fill
 # study of its timing and density
 
-FILL_DIR := $(FLOW_BUILD)/fill
+FILL_DIR := $(HANDOFF_OUT)/fill
 FILL_RULES := $(PLATFORM_HOME)/fill.json
 FILL_THREADS ?= 2
 FILL_CORNERS := slow fast
@@ -22,10 +22,10 @@ fill-study: $(FILL_DIR)/fill_study.rst
 	cat $<
 
 # Fill by the router, written twice: with the shapes as DEF fill and as a grounded net
-$(FILLED_DEF) $(FILL_NET_DEF) &: $(FINAL_DEF) $(FLOW_MIRROR)/fill_copy.tcl $(FILL_RULES)
+$(FILLED_DEF) $(FILL_NET_DEF) &: $(HANDOFF_DEF) $(FLOW_MIRROR)/fill_copy.tcl $(FILL_RULES)
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	mkdir -p $(FILL_DIR)
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) FILL_RULES=$(FILL_RULES) FILL_AREAS="$(FILL_AREAS)" \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(HANDOFF_DEF) FILL_RULES=$(FILL_RULES) FILL_AREAS="$(FILL_AREAS)" \
 	  FILLED_DEF=$(FILLED_DEF) FILL_NET_DEF=$(FILL_NET_DEF) \
 	  timeout 1200 $(OPENROAD_EXE) -exit -no_init -threads $(FILL_THREADS) flow/fill_copy.tcl \
 	  > $(FILL_DIR)/fill.log 2>&1 || { tail -n 20 $(FILL_DIR)/fill.log; exit 1; }
@@ -34,7 +34,7 @@ $(FILLED_DEF) $(FILL_NET_DEF) &: $(FINAL_DEF) $(FLOW_MIRROR)/fill_copy.tcl $(FIL
 # Timing with the project's own session per corner, on the routed DEF and on the copy
 # whose fill the extractor sees: variant, corner, mode, DEF, then the extraction or
 # parasitics settings. The filled parasitics are the hand-off's own.
-fill_def_unfilled := $(FINAL_DEF)
+fill_def_unfilled := $(HANDOFF_DEF)
 fill_def_filled := $(FILL_NET_DEF)
 fill_spef_unfilled = $(FILL_DIR)/unfilled/$(TOP)_$(1).spef
 fill_spef_filled = $(HANDOFF)/$(TOP)_$(1)_filled.spef
@@ -120,8 +120,8 @@ $(FILLED_GDS): $(FILLED_DEF) $(FILL_DIR)/klayout.lyt
 FILL_CHECK = $(KLAYOUT_PYTHON) flow/fill_check.py --release $(1) --filled $(2) --top $(TOP) \
   --rules $(FILL_RULES) --notch $(NOTCH_BOX) --threads $(FILL_THREADS)
 
-$(FILL_DIR)/fill_check.txt: $(FINAL_GDS) $(FILLED_GDS) flow/fill_check.py
-	$(call FILL_CHECK,$(FINAL_GDS),$(FILLED_GDS)) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+$(FILL_DIR)/fill_check.txt: $(HANDOFF_GDS) $(FILLED_GDS) flow/fill_check.py
+	$(call FILL_CHECK,$(HANDOFF_GDS),$(FILLED_GDS)) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -n 1 $@
 
@@ -135,8 +135,8 @@ FILL_DENSITY = rm -rf $(FILL_DIR)/density_$(1) && mkdir -p $(FILL_DIR)/density_$
     status=$$?; grep -q 'Completed running Density checks' $(FILL_DIR)/density_$(1).log \
     || { echo "density run on $(2) did not complete (exit $$status)"; tail -n 20 $(FILL_DIR)/density_$(1).log; exit 1; }; }
 
-$(FILL_DIR)/density_unfilled/done: $(FINAL_GDS)
-	$(call FILL_DENSITY,unfilled,$(FINAL_GDS))
+$(FILL_DIR)/density_unfilled/done: $(HANDOFF_GDS)
+	$(call FILL_DENSITY,unfilled,$(HANDOFF_GDS))
 	touch $@
 
 $(FILL_DIR)/density_filled/done: $(FILLED_GDS)

@@ -1,8 +1,11 @@
 # Reports from the sign-off run folders: IR drop, hot spots and maps, and the worst timing paths
 
-IR_VIRUS_RUN ?= build/signoff/savory_edc
-IR_SUSTAINED_RUN ?= build/signoff/savory_edc_sustained
-IR_OUT ?= build/flow/ir
+# The hand-off source's sign-off runs, under the virus and the sustained workload, each with the
+# limits of its own configuration
+IR_VIRUS_RUN ?= $(HANDOFF_SIGNOFF)
+IR_SUSTAINED_RUN ?= $(HANDOFF_SIGNOFF)_sustained
+IR_VIRUS_LIMITS ?= signoff/$(notdir $(IR_VIRUS_RUN)).limits.toml
+IR_SUSTAINED_LIMITS ?= signoff/$(notdir $(IR_SUSTAINED_RUN)).limits.toml
 IR_HOT_VDD_MV ?=
 IR_HOT_VSS_MV ?=
 IR_BEFORE ?=
@@ -30,9 +33,8 @@ IR_RUN_NAME ?= $(RUN)
 ir-report: $(IR_VENV)/requirements.txt
 	$(IR_PYTHON) flow/ir_report.py report \
 	  --virus $(IR_VIRUS_RUN) --sustained $(IR_SUSTAINED_RUN) \
-	  --virus-limits signoff/savory_edc.limits.toml \
-	  --sustained-limits signoff/savory_edc_sustained.limits.toml \
-	  --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --rtl rtl/savory_edc.sv \
+	  --virus-limits $(IR_VIRUS_LIMITS) --sustained-limits $(IR_SUSTAINED_LIMITS) \
+	  --def $(HANDOFF_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --rtl $(HANDOFF_RTL)/savory_edc.sv \
 	  $(if $(IR_HOT_VDD_MV),--hot-vdd-mv $(IR_HOT_VDD_MV)) $(if $(IR_HOT_VSS_MV),--hot-vss-mv $(IR_HOT_VSS_MV)) \
 	  --run-name "$(or $(IR_RUN_NAME),local build at $(IR_LAYOUT_COMMIT))" --layout-commit "$(IR_LAYOUT_COMMIT)" \
 	  --out $(IR_OUT)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the physical netlist to the GDS: the same masters with the same counts, and VDD and VSS on every supply pin."""
+"""Holds the physical netlist to the GDS and the DEF: the same masters with the same counts as the GDS, every
+component of the DEF by name and master, and VDD and VSS on every supply pin."""
 
 import argparse
 import collections
@@ -213,6 +214,24 @@ def read_netlist(path, top):
     return ports, instances, assigns
 
 
+# DEF
+
+def read_def_components(path):
+    """Components of the DEF as {name: master}."""
+    components = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return components
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                components[words[1].replace("\\", "")] = words[2]
+    raise Unparsed(f"{path}: no COMPONENTS section")
+
+
 # GDS
 
 def read_gds(path, top):
@@ -242,7 +261,7 @@ def describe(items, limit=6):
 
 def check(args):
     findings = Findings()
-    for path in [args.gds, args.netlist] + args.lef:
+    for path in [args.gds, args.def_path, args.netlist] + args.lef:
         if not os.path.isfile(path):
             findings.check(False, f"file {path} is missing")
     if findings.failed:
@@ -277,6 +296,25 @@ def check(args):
                    f"{len(gds_counts)} and {len(netlist_counts)} masters, "
                    f"{sum(gds_counts.values())} and {sum(netlist_counts.values())} instances"
                    + (f"; differ: {describe(differences)}" if differences else ""))
+    # Every component of the DEF, spares included
+    try:
+        components = read_def_components(args.def_path)
+    except Unparsed as problem:
+        findings.check(False, str(problem))
+        return findings
+    missing = sorted(name for name in components if name not in instances)
+    other = sorted(f"{name} {components[name]} in the DEF, {instances[name][0]} in the netlist"
+                   for name in components if name in instances and instances[name][0] != components[name])
+    extra = sorted(name for name in instances if name not in components)
+    findings.check(components and not missing and not other and not extra,
+                   f"every DEF component is an instance of the same master in the netlist: {len(components)} in the "
+                   f"DEF, {len(instances)} in the netlist"
+                   + (f"; missing {describe(missing)}" if missing else "") + (f"; {describe(other)}" if other else "")
+                   + (f"; not in the DEF {describe(extra)}" if extra else ""))
+    spares = collections.Counter(master for name, master in components.items() if name.startswith("spare_"))
+    findings.note(f"spare cells (spare_*): {sum(spares.values())}"
+                  + (f", {', '.join(f'{master} {count}' for master, count in sorted(spares.items()))}" if spares else ""))
+
     kinds = collections.Counter()
     for master, count in netlist_counts.items():
         kinds[kind_of(master, masters.get(master, ("", {}))[0])] += count
@@ -305,6 +343,7 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the source")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and macro LEF files")
     parser.add_argument("--top", required=True)

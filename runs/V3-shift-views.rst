@@ -1,5 +1,5 @@
-V3: Liberty views of the scan shift mode
-========================================
+V3: Liberty views of the scan shift mode, and the set from another database
+===========================================================================
 
 The chip times its scan shift through the block's scan ports at 25 MHz,
 with both clocks at 40 ns and ``scan_en`` and ``test_mode`` held at 1, as
@@ -135,6 +135,39 @@ handoff``, ``make model-compare``, ``make model-compare-selftest`` and
 Within the sign-off target's ``make -j 3`` the views alone take one more
 round of about seven and a half minutes.
 
+The set from another database
+-----------------------------
+
+The hand-off targets now take their database from make variables, so that
+the set of ECO 1 can be built from ``build/eco1/final`` with
+``HANDOFF_SOURCE=eco1`` (the layout flow's notes list the variables). Before
+the ECO's database existed, we copied the frozen ``build/flow/final`` with
+its chain file to ``build/frozen_copy/final`` and built the whole set from
+there with::
+
+    make HANDOFF_SOURCE=frozen_copy HANDOFF_SIGNOFF=build/signoff/savory_edc HANDOFF_RTL=rtl HANDOFF_REVISION=0x01 ...
+
+Every file of ``build/frozen_copy/handoff`` is byte-identical to the frozen
+set's, except the six SPEFs, which differ in their ``*DATE`` line alone, the
+grid description, which names the commit, and the read-back report, which
+names its folder.
+
+The read-back passed (301 checks), the physical netlist check passed with
+every one of the 366,227 DEF components in the netlist, the model
+comparison passed with a report equal to the frozen set's line for line,
+and ``make handoff-selftest`` passed on the copy. The manifest reads::
+
+    source database /work/wt/handoff/build/frozen_copy/final/savory_edc.def (sha256 4752563e7d8a), revision 0x01 (the last byte of ID_VALUE in rtl/control_regs.sv, as given)
+    LEF byte-identical to the frozen database's LEF (/work/wt/handoff/build/flow/handoff/savory_edc.lef, sha256 c949135e2df3): yes
+    sign-off run build/signoff/savory_edc, which judged this GDS and the DEF of the grid description
+
+The copy was given the frozen database's sign-off run, which judged the
+same DEF and GDS, and its IR maps were drawn from that run again (worst
+2.969 mV on VDD and 3.475 mV on VSS, as in R2). At four threads the whole
+set took 41 minutes from the copy: 3.4 for the SPEFs and the fill copy,
+15.7 for the twelve views, 8 for the rest of ``make handoff``, 8 for the
+model comparison and 1.5 for the IR report and the manifest.
+
 Open and unchecked
 ------------------
 
@@ -145,3 +178,9 @@ Open and unchecked
 - As in V2, the views' shape for drivers other than the constraints' was not
   compared with the netlist, and the filled SPEFs are not read back.
 - No sign-off run was made on these views.
+- The ECO's database did not exist yet, so the set of revision 0x02 was not
+  built. Its chain file is taken from ``build/eco1/final/scan_chains.txt``
+  unless ``HANDOFF_CHAINS`` names another, and the default name of its
+  sign-off run, ``build/signoff/savory_edc_eco1``, is an assumption.
+- The spare cells of the ECO were not seen by the chain check or the
+  physical netlist check, since the copy has none.

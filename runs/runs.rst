@@ -232,7 +232,8 @@ macros.
    * - V3
      - ``f3a2c03``
      - Liberty max and min views of the scan shift mode of the R2 layout,
-       as drawn and filled, no port above the netlist by more than 1 ps
+       as drawn and filled, no port above the netlist by more than 1 ps; the
+       whole set built again from a copy of the database under another name
      - not timed
      - not timed
      - not timed

@@ -9,18 +9,18 @@ and the specification gives the function and the main sizes.
 Every view comes from one routed layout. ``make handoff`` writes the views,
 the power grid description and their read-back into ``build/flow/handoff/``,
 and ``make handoff-package`` adds the IR drop maps and a manifest once the
-sign-off run has finished and ``make ir-report`` has drawn the maps. The
-set of revision 0x02 is built the same way from the database of ECO 1, with
+sign-off run has finished and ``make ir-report`` has drawn the maps. The set
+of revision 0x02 is built the same way from the database of ECO 1, with
 ``HANDOFF_SOURCE=eco1`` on each of these targets, into
-``build/eco1/handoff/`` (the layout flow's notes give the variables). Its
-manifest names the revision and says whether its LEF is byte-identical to
-that of revision 0x01, in which case the chip keeps its floorplan and
-routing around the block. Figures
-name their run from the run table. F3 is the sign-off of the widened grid
-(setup slack +0.556 ns, hold slack +0.093 ns, 100.9 mW and a worst drop of
-3.48 mV under the virus). R2, the clean rebuild of release 1.1, has exactly
-F3's routed layout, and its views are the ones that this note describes.
-F2, the sign-off at RTL freeze, had the first, narrower grid. The tables between the
+``build/eco1/handoff/`` (the layout flow notes list the variables under
+Hand-off from another database). Its manifest names the revision and says
+whether its LEF is byte-identical to that of revision 0x01, in which case
+the chip keeps its floorplan and routing around the block. Figures name
+their run from the run table. F3 is the sign-off of the widened grid (setup
+slack +0.556 ns, hold slack +0.093 ns, 100.9 mW and a worst drop of 3.48 mV
+under the virus). R2, the clean rebuild of release 1.1, has exactly F3's
+routed layout, and its views are the ones that this note describes. F2, the
+sign-off at RTL freeze, had the first, narrower grid. The tables between the
 "generated" comments are written by ``make integration-tables RUN=...`` from
 the hand-off folder, so a new run refreshes them in place.
 

@@ -133,17 +133,24 @@ handoff``, ``make model-compare``, ``make model-compare-selftest`` and
      - 483 s
 
 Within the sign-off target's ``make -j 3`` the views alone take one more
-round of about seven and a half minutes.
+round of about seven and a half minutes. The whole of ``make handoff`` was
+not timed in that setting.
+
+After the change for other databases (commit ``95effd9``), ``make handoff``,
+``make handoff-selftest``, ``make handoff-package``, ``make model-compare``
+and ``make model-compare-selftest`` passed again on the frozen database,
+with the new chain, DEF and revision checks failing on their damaged
+inputs.
 
 The set from another database
 -----------------------------
 
 The hand-off targets now take their database from make variables, so that
 the set of ECO 1 can be built from ``build/eco1/final`` with
-``HANDOFF_SOURCE=eco1`` (the layout flow's notes list the variables). Before
-the ECO's database existed, we copied the frozen ``build/flow/final`` with
-its chain file to ``build/frozen_copy/final`` and built the whole set from
-there with::
+``HANDOFF_SOURCE=eco1`` (Savory-EDC layout flow, Hand-off from another
+database). Before the ECO's database existed, we copied the frozen
+``build/flow/final`` with its chain file to ``build/frozen_copy/final`` and
+built the whole set from there with::
 
     make HANDOFF_SOURCE=frozen_copy HANDOFF_SIGNOFF=build/signoff/savory_edc HANDOFF_RTL=rtl HANDOFF_REVISION=0x01 ...
 

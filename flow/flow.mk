@@ -176,8 +176,9 @@ clock-skew-selftest: $(FINAL_DEF)
 
 # Source of the hand-off set. By default it is the frozen layout in build/flow/final, and the set
 # goes to build/flow/handoff. HANDOFF_SOURCE=NAME takes another routed database from
-# build/NAME/final (an ECO) and writes its set and work files under build/NAME. Any of the
-# variables below can be given on its own as well.
+# build/NAME/final (an ECO), with the chain file of its flow results in build/NAME/layout, and
+# writes its set and work files under build/NAME. Any of the variables below can be given on
+# its own as well.
 HANDOFF_SOURCE ?=
 ifeq ($(HANDOFF_SOURCE),)
 HANDOFF_DB_DIR ?= $(FLOW_FINAL)
@@ -190,7 +191,7 @@ else
 HANDOFF_DB_DIR ?= $(abspath build/$(HANDOFF_SOURCE)/final)
 HANDOFF_OUT ?= $(abspath build/$(HANDOFF_SOURCE))
 HANDOFF_WORK ?= $(HANDOFF_OUT)/handoff_work
-HANDOFF_CHAINS ?= $(HANDOFF_DB_DIR)/scan_chains.txt
+HANDOFF_CHAINS ?= $(abspath build/$(HANDOFF_SOURCE)/layout/scan_chains.txt)
 HANDOFF_RTL ?= build/$(HANDOFF_SOURCE)/src/rtl
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_$(HANDOFF_SOURCE)
 endif

@@ -186,8 +186,11 @@ Open and unchecked
   compared with the netlist, and the filled SPEFs are not read back.
 - No sign-off run was made on these views.
 - The ECO's database did not exist yet, so the set of revision 0x02 was not
-  built. Its chain file is taken from ``build/eco1/final/scan_chains.txt``
+  built. Its chain file is taken from ``build/eco1/layout/scan_chains.txt``
   unless ``HANDOFF_CHAINS`` names another, and the default name of its
-  sign-off run, ``build/signoff/savory_edc_eco1``, is an assumption.
+  sign-off run, ``build/signoff/savory_edc_eco1``, is an assumption. The
+  copy had its chain file in ``build/frozen_copy/final`` when the set was
+  built, and was checked again from ``build/frozen_copy/layout`` once the
+  default moved there.
 - The spare cells of the ECO were not seen by the chain check or the
   physical netlist check, since the copy has none.

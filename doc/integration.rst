@@ -9,12 +9,18 @@ and the specification gives the function and the main sizes.
 Every view comes from one routed layout. ``make handoff`` writes the views,
 the power grid description and their read-back into ``build/flow/handoff/``,
 and ``make handoff-package`` adds the IR drop maps and a manifest once the
-sign-off run has finished and ``make ir-report`` has drawn the maps. Figures
-name their run from the run table. F3 is the sign-off of the widened grid
-(setup slack +0.556 ns, hold slack +0.093 ns, 100.9 mW and a worst drop of
-3.48 mV under the virus). R2, the clean rebuild of release 1.1, has exactly
-F3's routed layout, and its views are the ones that this note describes.
-F2, the sign-off at RTL freeze, had the first, narrower grid. The tables between the
+sign-off run has finished and ``make ir-report`` has drawn the maps. The set
+of revision 0x02 is built the same way from the database of ECO 1, with
+``HANDOFF_SOURCE=eco1`` on each of these targets, into
+``build/eco1/handoff/`` (the layout flow notes list the variables under
+Hand-off from another database). Its manifest names the revision and says
+whether its LEF is byte-identical to that of revision 0x01, in which case
+the chip keeps its floorplan and routing around the block. Figures name
+their run from the run table. F3 is the sign-off of the widened grid (setup
+slack +0.556 ns, hold slack +0.093 ns, 100.9 mW and a worst drop of 3.48 mV
+under the virus). R2, the clean rebuild of release 1.1, has exactly F3's
+routed layout, and its views are the ones that this note describes. F2, the
+sign-off at RTL freeze, had the first, narrower grid. The tables between the
 "generated" comments are written by ``make integration-tables RUN=...`` from
 the hand-off folder, so a new run refreshes them in place.
 
@@ -1016,6 +1022,9 @@ Views
        ``typ`` and ``fast``
      - Liberty views of the functional mode, max (setup) and min (hold),
        with ``VDD`` and ``VSS`` as ``pg_pin`` groups
+   * - ``savory_edc_slow_shift_max.lib``, ``_slow_shift_min.lib`` and so
+       on for ``typ`` and ``fast``
+     - Liberty views of the scan shift mode, in the same form
    * - ``savory_edc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics extracted with the kit's rules, capacitance scaled by
        1.12, 1.0 and 0.88
@@ -1025,22 +1034,39 @@ Views
        grounded metal
    * - ``savory_edc_grid.json``, ``_straps.csv``, ``_supply_pins.csv``
      - power grid description
+   * - ``savory_edc_scan_chains.txt``
+     - the eight scan chains as stitched: chain, clock, length and the flops
+       of each
    * - ``virus_VDD.png``, ``virus_VSS.png``, ``virus_windows.csv``
      - IR drop maps and window table under the power virus
    * - ``readback.txt``
      - the read-back of the views
    * - ``MANIFEST.txt``
-     - commit and state of the tree, the sign-off run and its verdict, and
-       every file with its sha256 and a line on what it is
+     - commit and state of the tree, the source DEF and the revision, whether
+       the LEF is byte-identical to that of revision 0x01, the sign-off run
+       and its verdict, and every file with its sha256 and a line on what it
+       is
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
 fast (1.32 V, -40 C for the cells, -55 C for the SRAMs) corners. Sign-off
 reads the same corners with 5% on-chip variation, and the Liberty views
-carry that derate inside their tables. The views cover the functional mode
-only and are written one corner per session. They have no arc for the
-resets (``rst_n``, ``reg_rst_n``), which the constraints bound inside the
-block with no hold check, nor for ``test_mode`` and ``scan_en``, which case
-analysis holds. Each view's header lists these ports.
+carry that derate inside their tables. There is a pair of views for each
+mode, the functional one and the scan shift one, and each pair is written
+in a session of its own per corner. The shift views hold ``test_mode`` and
+``scan_en`` at 1, as the shift constraints do, and the chip reads them with
+its own shift constraints to time the scan ports at 25 MHz. No view has an
+arc for the resets (``rst_n``, ``reg_rst_n``), which the constraints bound
+inside the block with no hold check, nor for ``test_mode`` and ``scan_en``,
+which case analysis holds. Each view's header names its mode and lists these
+ports.
+
+The shift views time the same ports as the functional ones. The tables
+count from the ideal clock edge, so the 40 ns period and the 20 ns budgets
+of the shift mode do not enter them, and the kit's scan flops keep their
+data checks when ``scan_en`` is high. On the release layout the tables of
+the two modes differ by at most 0.3 ps (run V3). A chip that times the shift
+mode must still read the shift views, since only they are checked against
+the netlist in that mode.
 
 Some things a chip flow will meet when it reads these views:
 
@@ -1078,7 +1104,9 @@ layout, and a label for every port. It requires every loaded net of the
 netlist to be annotated from the SPEF, and the Liberty pins to equal the
 ports, with ``VDD`` and ``VSS`` as ``pg_pin`` groups. A corner's model may
 be one file or a pair, ``savory_edc_CORNER_max.lib`` for setup and
-``savory_edc_CORNER_min.lib`` for hold.
+``savory_edc_CORNER_min.lib`` for hold. The shift views
+(``savory_edc_CORNER_shift_max.lib`` and ``_shift_min.lib``) are read the
+same way, against the budgets of the shift mode's session.
 
 The constraints are read twice at each corner and in each mode. The first
 session reads the project's own constraints, with the sign-off helper, onto
@@ -1111,15 +1139,19 @@ modes, and the two sessions write back the same 2,120 constraint lines. The
 LEF, GDS and SPEF checks pass. No port reads more than 1 ps above the
 netlist through the views, at any corner, as drawn or filled. The largest
 pessimism comes from the fill bound: 198 ps of setup at ``pix_ready`` for
-the block as drawn, at the slow corner (run V2).
+the block as drawn, at the slow corner (run V2). The shift views read no port
+more than 1 ps above the netlist in the shift mode either, and through them
+the scan inputs keep at least 84 ps of hold slack at the fast corner, where
+the netlist has 106 ps (run V3).
 
 The physical netlist is held to the GDS by its own check (``make
 physical-netlist``): the same masters with the same number of instances in
-the GDS's top cell and in the netlist, and every supply pin of every
-instance on ``VDD`` or ``VSS``. ``make physical-netlist-selftest`` shows it
-failing on a netlist with one antenna diode left out.
+the GDS's top cell and in the netlist, every component of the routed DEF as
+an instance of the same master, spare cells included, and every supply pin
+of every instance on ``VDD`` or ``VSS``. ``make physical-netlist-selftest``
+shows it failing on a netlist with one antenna diode left out and on one
+with a filler renamed.
 
-Not read back: the shift-mode timing through the views (they cover the
-functional mode only), the GDS against the LEF shape by shape, the signal
+Not read back: the GDS against the LEF shape by shape, the signal
 connections of the physical netlist (no LVS was run against it), and the IR
 maps, which are copied from their own report.

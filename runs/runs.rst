@@ -239,6 +239,17 @@ macros.
      - none
      - 12 of 12 runs pass; fails on the released RTL and on three wrong
        copies; 21 of 21 faults in the changed logic caught
+   * - V3
+     - ``f3a2c03``
+     - Liberty max and min views of the scan shift mode of the R2 layout,
+       as drawn and filled, no port above the netlist by more than 1 ps; the
+       whole set built again from a copy of the database under another name
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - none
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

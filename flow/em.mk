@@ -1,9 +1,10 @@
 # Current density in the supply grid, from the sign-off run's power-grid analysis
 
-EM_RUN ?= build/signoff/savory_edc
-EM_OUT ?= build/flow/em
+# The run and layout follow the hand-off source, the frozen layout by default
+EM_RUN ?= $(HANDOFF_SIGNOFF)
+EM_OUT ?= $(HANDOFF_OUT)/em
 EM_SELFTEST := build/em_selftest
-EM_INPUTS = --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --limits flow/em_limits.toml
+EM_INPUTS = --def $(HANDOFF_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --limits flow/em_limits.toml
 
 .PHONY: em-report em-report-selftest
 

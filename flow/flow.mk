@@ -143,15 +143,17 @@ CLOCK_SKEW_CHECK = SKEW_LEFS="$(LAYOUT_LEFS)" SKEW_LIBS="$(call corner_libs,$(1)
   SKEW_CORNER=$(1) CORE_CLOCK=clk CLOCK_SKEW_LIMIT=$(3) MACRO_LEAD_LIMIT=$(4) SKEW_SPEF=$(5) \
   timeout 1200 openroad -exit -no_init -threads 2 flow/check_clock_skew.tcl
 
-$(FLOW_FINAL)/clock_skew_%.log: $(FINAL_DEF) $(FLOW_MIRROR)/constraints.sdc $(FLOW_MIRROR)/check_clock_skew.tcl
-	$(call CLOCK_SKEW_CHECK,$*,$(FINAL_DEF),$(CLOCK_SKEW_LIMIT),$(MACRO_LEAD_LIMIT),$(FLOW_FINAL)/clock_skew_$*.spef) \
+# The check runs on the hand-off source's layout, the frozen one by default
+$(HANDOFF_WORK)/clock_skew_%.log: $(HANDOFF_DEF) $(FLOW_MIRROR)/constraints.sdc $(FLOW_MIRROR)/check_clock_skew.tcl
+	mkdir -p $(@D)
+	$(call CLOCK_SKEW_CHECK,$*,$(HANDOFF_DEF),$(CLOCK_SKEW_LIMIT),$(MACRO_LEAD_LIMIT),$(HANDOFF_WORK)/clock_skew_$*.spef) \
 	  > $@.tmp 2>&1 || { grep -E '^(FAIL|PASS)' $@.tmp; exit 1; }
 	grep -E '^(PASS|Corner|  (register|earliest|latest))' $@.tmp
-	rm -f $(FLOW_FINAL)/clock_skew_$*.spef
+	rm -f $(HANDOFF_WORK)/clock_skew_$*.spef
 	mv $@.tmp $@
 
 .PHONY: clock-skew clock-skew-selftest
-clock-skew: $(foreach corner,$(LAYOUT_CORNERS),$(FLOW_FINAL)/clock_skew_$(corner).log)
+clock-skew: $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_WORK)/clock_skew_$(corner).log)
 
 # The skew check must fail on a skew limit of 0.01 ns, on a lead limit of 0.05 ns, and on
 # a layout with one register's clock detoured through six buffers

@@ -20,6 +20,22 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
 
+# Synthesis of ECO 1's patched copy of the RTL (make eco-source), with the
+# released script and settings. Its netlist is the ECO's reference for the
+# changed registers and the sign-off's synthesized netlist.
+ECO_SYNTH_DIR := build/eco1/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_RTL := $(patsubst rtl/%,build/eco1/src/rtl/%,$(RTL_FILES))
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_SYNTH_RTL) $(SDC_FILES)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_SYNTH_DIR)
+	TOP=$(TOP) LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)" RTL_FILES="$(ECO_SYNTH_RTL)" \
+	SDC_FILE=$(FUNC_SDC) $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
 # Equivalence of the synthesized netlist with the RTL. The checker refuses
 # paths through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.

@@ -80,3 +80,4 @@ signoff: synth
 	$(MAKE) --no-print-directory handoff-package handoff-selftest
 
 include eco/eco.mk
+include flow/eco1.mk

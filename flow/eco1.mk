@@ -1,0 +1,111 @@
+# ECO 1 (revision 0x02) on the released routed layout: the changed registers by proof,
+# their cones copied into the routed database, spare cells, incremental routing, then the
+# flow's own final report and GDS merge on a variant of its own
+
+ECO_LAYOUT := $(abspath $(ECO_BUILD)/layout)
+ECO_MIRROR := $(abspath $(ECO_BUILD)/mirror)
+ECO_WORK := $(abspath $(ECO_BUILD)/orfs)
+ECO_VARIANT := $(ECO_NAME)
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(ECO_WORK)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_THREADS := 8
+ECO_REGISTERS := $(ECO_LAYOUT)/registers.tsv
+ECO_CONES := $(ECO_LAYOUT)/cones.tcl
+ECO_CHAIN_FILE := $(ECO_LAYOUT)/scan_chains.txt
+ECO_SPARE_LIST := $(ECO_LAYOUT)/spares.txt
+
+# Spare cells: one per hundred placed logic cells, in clusters of the gates below and one scan
+# flop, over a grid of 8 x 4 regions
+ECO_SPARE_PCT := 1
+ECO_SPARE_GRID := 8 4
+ECO_SPARE_CLUSTER := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_buf_1 \
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_sdfrbpq_1
+
+ECO_CELL_LIBS := $(PLATFORM_HOME)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Inputs are read from copies that change only with their content, so each stage reruns only
+# when what it reads has changed.
+ECO_SCRIPTS := netlist.py registers.py cones.py edit.tcl route.tcl
+$(ECO_MIRROR)/%: flow/eco1/% FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# The released netlist and layout are read as they stand and never rebuilt from here.
+$(ECO_MIRROR)/released.v: FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(SYNTH_NETLIST) $@ || cp $(SYNTH_NETLIST) $@
+
+$(ECO_MIRROR)/patched.v: $(ECO_SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(ECO_MIRROR)/6_final.odb $(ECO_MIRROR)/6_1_fill.sdc $(ECO_MIRROR)/scan_chains.txt: $(ECO_MIRROR)/%: FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(FLOW_RESULTS)/$* $@ || cp $(FLOW_RESULTS)/$* $@
+
+# New and changed registers of the patched netlist against the released one
+$(ECO_REGISTERS): $(ECO_MIRROR)/released.v $(ECO_MIRROR)/patched.v $(ECO_MIRROR)/registers.py $(ECO_MIRROR)/netlist.py
+	mkdir -p $(@D)
+	$(FLOW_PYTHON) $(ECO_MIRROR)/registers.py $(ECO_MIRROR)/released.v $(ECO_MIRROR)/patched.v \
+	  $(addprefix --lib ,$(ECO_CELL_LIBS)) --work $(ECO_LAYOUT)/registers --out $@.tmp
+	mv $@.tmp $@
+	grep -v '^#' $@ | cut -f1 | sort | uniq -c
+
+$(ECO_CONES): $(ECO_REGISTERS) $(ECO_MIRROR)/patched.v $(ECO_MIRROR)/cones.py $(ECO_MIRROR)/netlist.py
+	$(FLOW_PYTHON) $(ECO_MIRROR)/cones.py $(ECO_MIRROR)/patched.v $(ECO_REGISTERS) \
+	  $(addprefix --lib ,$(ECO_CELL_LIBS)) --prefix $(ECO_NAME)_ --out $@.tmp
+	mv $@.tmp $@
+
+# Netlist edits, spares and placement, then the global routes of the nets they touched.
+# The router's run time is logged.
+ECO_ENV = ECO_LAYOUT_DIR=$(ECO_LAYOUT) ECO_PREFIX=$(ECO_NAME) ECO_SPARE_PREFIX=spare \
+  SLOW_LIB_FILES="$(call corner_libs,slow)" FAST_LIB_FILES="$(call corner_libs,fast)" \
+  ECO_SDC=$(ECO_MIRROR)/6_1_fill.sdc PLATFORM_DIR=$(PLATFORM_HOME) FLOW_DIR=$(abspath flow) \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_THREADS=$(ECO_THREADS) \
+  ECO_REPORTS=$(ECO_LAYOUT)/reports
+
+$(ECO_LAYOUT)/5_grt.odb: $(ECO_CONES) $(ECO_MIRROR)/edit.tcl $(ECO_MIRROR)/6_final.odb $(ECO_MIRROR)/6_1_fill.sdc \
+    $(ECO_MIRROR)/scan_chains.txt
+	mkdir -p $(ECO_LAYOUT)/reports
+	$(ECO_ENV) ECO_START_DB=$(ECO_MIRROR)/6_final.odb ECO_CONES=$(ECO_CONES) ECO_DEAD_TIES=8 \
+	  ECO_NEIGHBOUR=u_regs.fail_count ECO_CHAIN_IN=$(ECO_MIRROR)/scan_chains.txt ECO_CHAIN_OUT=$(ECO_CHAIN_FILE) \
+	  SCAN_BALANCE_PCT=5 ECO_SPARE_PCT=$(ECO_SPARE_PCT) ECO_SPARE_GRID="$(ECO_SPARE_GRID)" \
+	  ECO_SPARE_CLUSTER="$(ECO_SPARE_CLUSTER)" ECO_SPARE_LIST=$(ECO_SPARE_LIST) \
+	  ECO_REMOVED_LIST=$(ECO_LAYOUT)/removed.txt ECO_NET_LIST=$(ECO_LAYOUT)/rerouted.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) $(ECO_MIRROR)/edit.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/edit.log; exit 1; }
+	grep -E '^(Released|Tie cells|Cones|Scan chain|Spares|Fillers|Global route)' $(ECO_LAYOUT)/edit.log
+
+$(ECO_LAYOUT)/7_fill.odb: $(ECO_LAYOUT)/5_grt.odb $(ECO_MIRROR)/route.tcl
+	$(ECO_ENV) ANTENNA_RATIO_MARGIN=30 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) $(ECO_MIRROR)/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT)/route.log; exit 1; }
+	grep -E '^(Detailed route|Antenna check)' $(ECO_LAYOUT)/route.log
+
+# The final stage of the flow on the ECO's variant: report, DEF, netlist, parasitics and the
+# GDS merged with the macros, as the released layout was written
+ECO_ORFS_MAKE = $(ORFS_MAKE) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(ECO_RESULTS)/6_final.def: $(ECO_LAYOUT)/7_fill.odb $(ECO_MIRROR)/6_1_fill.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_LAYOUT)/7_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_MIRROR)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS_MAKE) do-6_report
+	$(ECO_ORFS_MAKE) do-gds
+
+ECO_FINAL_FILES := $(addprefix $(ECO_FINAL)/$(TOP).,def gds v spef)
+$(ECO_FINAL_FILES): $(ECO_FINAL)/$(TOP).%: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	@cmp -s $(ECO_RESULTS)/6_final.$* $@ || cp $(ECO_RESULTS)/6_final.$* $@
+
+.PHONY: eco-synth eco-layout
+eco-synth: eco-source
+	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST)
+
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) $(ECO_CHAIN_FILE)
+	@ls -l $(ECO_FINAL_FILES)
+
+$(ECO_CHAIN_FILE) $(ECO_SPARE_LIST): $(ECO_LAYOUT)/5_grt.odb

@@ -1,6 +1,11 @@
 // Memory BIST of the gate netlist, started and read through the register port
 `timescale 1ns / 1ps
 
+// The ID register's revision byte, 1 for the released RTL
+`ifndef CHECK_REVISION
+`define CHECK_REVISION 1
+`endif
+
 module bist_netlist_tb;
 
   localparam real CORE_PERIOD_NS = 8.333;
@@ -13,7 +18,7 @@ module bist_netlist_tb;
   localparam logic [7:0]  REG_CTRL      = 8'h01;
   localparam logic [7:0]  REG_STATUS    = 8'h02;
   localparam logic [7:0]  REG_BIST_FAIL = 8'h05;
-  localparam logic [31:0] ID_VALUE      = 32'h5EDC_0401;
+  localparam logic [31:0] ID_VALUE      = 32'h5EDC_0400 | `CHECK_REVISION;
   localparam int          MODE_BIST     = 3;
 
   logic        clk       = 1'b0;

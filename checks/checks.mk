@@ -10,6 +10,8 @@ CHECK_BUILD ?= build/checks
 CHECK_DEF ?= build/flow/final/$(TOP).def
 CHECK_CHAIN_FILE ?= $(FLOW_RESULTS)/scan_chains.txt
 CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_REVISION ?= 1
+CHECK_SCAN_ARGS ?=
 
 # Kit views. The DEF uses the via rules of the flow platform's technology
 # LEF, which the kit's own copy lacks.
@@ -67,7 +69,7 @@ $(CHECK_BUILD)/%/obj/model: checks/%_tb.sv $(CHECK_GATE_SOURCES)
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	timeout $(CHECK_BUILD_TIMEOUT) verilator --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -DFUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -DFUNCTIONAL -DCHECK_REVISION=$(CHECK_REVISION) \
 	  --timescale 1ns/1ps --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --top-module $*_tb --Mdir $(dir $@) -o model \
 	  $(CHECK_GATE_SOURCES) $< > $(dir $@)../build.log 2>&1 || { tail -n 30 $(dir $@)../build.log; exit 1; }
@@ -78,7 +80,7 @@ CHECK_SCAN := $(CHECK_BUILD)/scan_shift
 CHECK_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+1
 
 check-scan: $(CHECK_SCAN)/obj/model
-	$(CHECK_PYTHON) checks/scan_chains.py $(CHECK_CHAIN_FILE) $(CHECK_NETLIST) > $(CHECK_SCAN)/lengths
+	$(CHECK_PYTHON) checks/scan_chains.py $(CHECK_SCAN_ARGS) $(CHECK_CHAIN_FILE) $(CHECK_NETLIST) > $(CHECK_SCAN)/lengths
 	$(call check_run,$(CHECK_SCAN)/obj/model $$(cat $(CHECK_SCAN)/lengths) $(CHECK_RANDOM_START),$(CHECK_SCAN)/scan.log,SCAN)
 
 # Reset from an unknown state, on the RTL and on the netlist
@@ -91,9 +93,9 @@ check-reset: $(CHECK_NETLIST)
 	printf '%s\n' $(CHECK_MACRO_MODELS) $(CHECK_CELL_MODELS) $(CHECK_NETLIST) checks/reset_xcheck_tb.sv \
 	  > $(CHECK_RESET)/netlist.f
 	@echo "RTL:"; \
-	$(call check_run,$(call four_state_sim,reset_xcheck_tb,$(CHECK_RESET)/rtl.f),$(CHECK_RESET)/rtl.log,RESET); \
+	$(call check_run,$(call four_state_sim,reset_xcheck_tb,$(CHECK_RESET)/rtl.f) -DCHECK_REVISION=$(CHECK_REVISION),$(CHECK_RESET)/rtl.log,RESET); \
 	  rtl=$$?; echo "Netlist:"; \
-	$(call check_run,$(call four_state_gate_sim,reset_xcheck_tb,$(CHECK_RESET)/netlist.f),$(CHECK_RESET)/netlist.log,RESET); \
+	$(call check_run,$(call four_state_gate_sim,reset_xcheck_tb,$(CHECK_RESET)/netlist.f) -DCHECK_REVISION=$(CHECK_REVISION),$(CHECK_RESET)/netlist.log,RESET); \
 	  netlist=$$?; test $$rtl -eq 0 -a $$netlist -eq 0
 
 # Memory BIST through the register port

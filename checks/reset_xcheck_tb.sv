@@ -1,6 +1,11 @@
 // Handshake outputs after both resets, from an unknown state
 `timescale 1ns / 1ps
 
+// The ID register's revision byte, 1 for the released RTL
+`ifndef CHECK_REVISION
+`define CHECK_REVISION 1
+`endif
+
 module reset_xcheck_tb;
 
   localparam real CORE_PERIOD_NS = 8.333;
@@ -15,7 +20,7 @@ module reset_xcheck_tb;
 
   localparam logic [7:0]  REG_ID    = 8'h00;
   localparam logic [7:0]  REG_CTRL  = 8'h01;
-  localparam logic [31:0] ID_VALUE  = 32'h5EDC_0401;
+  localparam logic [31:0] ID_VALUE  = 32'h5EDC_0400 | `CHECK_REVISION;
   localparam int          MODE_LOAD = 1;
 
   logic        clk       = 1'b0;

@@ -2,6 +2,7 @@
 """Scan chain list against the netlist, and the chain lengths as plusargs."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -35,6 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_file")
     parser.add_argument("netlist")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of scan flops that stay out of every chain, such as spares off the clock")
     args = parser.parse_args()
 
     chains = read_chains(args.chain_file)
@@ -55,14 +58,19 @@ def main():
         if twice:
             errors.append(f"chain {chain}: {len(twice)} flops also in an earlier chain")
         seen.update(members)
-    unchained = flops - seen
+    spare = {name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unchained)}
+    listed_spare = spare & seen
+    if listed_spare:
+        errors.append(f"{len(listed_spare)} flops of --unchained are in a chain, for example {min(listed_spare)}")
+    unchained = flops - seen - spare
     if unchained:
         errors.append(f"{len(unchained)} scan flops of the netlist are in no chain, for example {min(unchained)}")
     if errors:
         sys.exit("\n".join(errors))
 
     print(" ".join(f"+chain{chain}={len(members)}" for chain, (_, members) in sorted(chains.items())))
-    print(f"{len(flops)} scan flops in {len(chains)} chains", file=sys.stderr)
+    print(f"{len(flops) - len(spare)} scan flops in {len(chains)} chains, {len(spare)} left out by --unchained",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":

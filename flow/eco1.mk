@@ -71,7 +71,7 @@ $(ECO_LAYOUT)/5_grt.odb: $(ECO_CONES) $(ECO_MIRROR)/edit.tcl $(ECO_MIRROR)/6_fin
 	mkdir -p $(ECO_LAYOUT)/reports
 	$(ECO_ENV) ECO_START_DB=$(ECO_MIRROR)/6_final.odb ECO_CONES=$(ECO_CONES) ECO_DEAD_TIES=8 \
 	  ECO_NEIGHBOUR=u_regs.fail_count ECO_CHAIN_IN=$(ECO_MIRROR)/scan_chains.txt ECO_CHAIN_OUT=$(ECO_CHAIN_FILE) \
-	  SCAN_BALANCE_PCT=5 ECO_SPARE_PCT=$(ECO_SPARE_PCT) ECO_SPARE_GRID="$(ECO_SPARE_GRID)" \
+	  SCAN_BALANCE_PCT=5 ECO_HOLD_MARGIN=0.1 ECO_SPARE_PCT=$(ECO_SPARE_PCT) ECO_SPARE_GRID="$(ECO_SPARE_GRID)" \
 	  ECO_SPARE_CLUSTER="$(ECO_SPARE_CLUSTER)" ECO_SPARE_LIST=$(ECO_SPARE_LIST) \
 	  ECO_REMOVED_LIST=$(ECO_LAYOUT)/removed.txt ECO_NET_LIST=$(ECO_LAYOUT)/rerouted.txt \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) $(ECO_MIRROR)/edit.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
@@ -109,3 +109,27 @@ eco-layout: eco-synth
 	@ls -l $(ECO_FINAL_FILES)
 
 $(ECO_CHAIN_FILE) $(ECO_SPARE_LIST): $(ECO_LAYOUT)/5_grt.odb
+
+# The project's scan shift, reset and BIST checks on the ECO's netlist, chains and RTL
+.PHONY: eco-checks
+eco-checks: $(ECO_FINAL)/$(TOP).def $(ECO_CHAIN_FILE)
+	$(MAKE) --no-print-directory checks CHECK_BUILD=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL)/$(TOP).def \
+	  CHECK_CHAIN_FILE=$(ECO_CHAIN_FILE) CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_REVISION=2 \
+	  CHECK_SCAN_ARGS="--unchained 'spare_*'"
+
+# The comparison must find a register changed in a copy of the released netlist with one
+# NAND2 turned into a NOR2, and nothing new or changed in the released netlist against itself.
+.PHONY: eco-registers-selftest
+eco-registers-selftest: $(ECO_MIRROR)/released.v $(ECO_MIRROR)/registers.py $(ECO_MIRROR)/netlist.py
+	rm -rf $(ECO_LAYOUT)/selftest
+	mkdir -p $(ECO_LAYOUT)/selftest
+	perl -0pe 's/\bsg13g2_nand2_1(\s)/sg13g2_nor2_1$$1/' $(ECO_MIRROR)/released.v > $(ECO_LAYOUT)/selftest/damaged.v
+	! cmp -s $(ECO_MIRROR)/released.v $(ECO_LAYOUT)/selftest/damaged.v
+	$(FLOW_PYTHON) $(ECO_MIRROR)/registers.py $(ECO_MIRROR)/released.v $(ECO_LAYOUT)/selftest/damaged.v \
+	  $(addprefix --lib ,$(ECO_CELL_LIBS)) --work $(ECO_LAYOUT)/selftest/damaged --out $(ECO_LAYOUT)/selftest/damaged.tsv
+	grep -q '^changed' $(ECO_LAYOUT)/selftest/damaged.tsv
+	@echo "ok   a NAND2 turned NOR2 changes $$(grep -c '^changed' $(ECO_LAYOUT)/selftest/damaged.tsv) register inputs"
+	$(FLOW_PYTHON) $(ECO_MIRROR)/registers.py $(ECO_MIRROR)/released.v $(ECO_MIRROR)/released.v \
+	  $(addprefix --lib ,$(ECO_CELL_LIBS)) --work $(ECO_LAYOUT)/selftest/same --out $(ECO_LAYOUT)/selftest/same.tsv
+	! grep -v '^#' $(ECO_LAYOUT)/selftest/same.tsv | grep -q .
+	@echo "ok   the released netlist against itself has nothing new or changed"

@@ -140,6 +140,14 @@ set released [dict create]
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [$inst getPlacementStatus]
 }
+set released_places [dict create]
+foreach inst [$block getInsts] {
+  dict set released_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set released_nets [dict create]
+foreach net [$block getNets] {
+  dict set released_nets [$net getName] 1
+}
 puts "Released layout: $logic_cells placed logic cells, [llength $fillers] fillers."
 
 # Tie cells without load. The stitch left them behind a scan output's buffer (run V1).
@@ -237,6 +245,39 @@ foreach entry $eco_targets {
 }
 set swept [sweep $old_drivers]
 puts "Cones: [llength $new_flops] new registers, $changed inputs rebuilt, [expr { [llength $new_cells] - [llength $new_flops] }] gates added, [llength $swept] gates left without load removed."
+
+# Nets that the cones took over the fanout limit of 8: the new loads go behind a buffer
+set fanout_limit 8
+set buffer_master [$db findMaster sg13g2_buf_2]
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set fanout_buffers 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [loads $net] <= $fanout_limit || [driver $net] == "NULL" } {
+    continue
+  }
+  set moved [lmap iterm [$net getITerms] {
+    expr { [$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]] ? $iterm : [continue] }
+  }]
+  if { [llength $moved] == 0 || [llength $moved] > $fanout_limit || [loads $net] - [llength $moved] + 1 > $fanout_limit } {
+    error "Net $name has [loads $net] loads, [llength $moved] of them new: no single buffer brings it under $fanout_limit."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "${prefix}_fanout_$fanout_buffers"]
+  set branch [odb::dbNet_create $block "${prefix}_fanout_net_$fanout_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  touch $branch
+  lappend new_cells $buffer
+  incr fanout_buffers
+}
+puts "Fanout: $fanout_buffers buffers for nets over $fanout_limit loads."
 write_db $out_dir/1_cones.odb
 
 # New registers start beside the neighbour's bit of the same index
@@ -269,8 +310,7 @@ foreach inst $new_flops {
 set reference [dict get $neighbour_bits 0]
 
 # Clock, reset and scan enable: each new flop joins the nearest net of the neighbour's
-# tree that has room under the fanout limit of 8, so no tree gets a new level
-set fanout_limit 8
+# tree that has room under the fanout limit, so no tree gets a new level
 proc is_buffer { inst } {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -563,23 +603,95 @@ for { set round 0 } { $round < 20 } { incr round } {
 }
 
 # Placement: the released cells are locked, so only the new ones move
-foreach inst [$block getInsts] {
-  if { [dict exists $released [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
+proc place_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::released [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::released [$inst getName]] && [dict get $::released [$inst getName]] == "PLACED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::released_places [$inst getName]] &&
+         [list {*}[$inst getLocation] [[$inst getMaster] getName]] != [dict get $::released_places [$inst getName]] } {
+      puts "Moved: [$inst getName] [$inst getLocation] [[$inst getMaster] getName], released [dict get $::released_places [$inst getName]]"
+      incr moved
+    }
+  }
+  if { $moved > 0 } {
+    error "$moved released cells moved."
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [dict exists $released [$inst getName]] && [dict get $released [$inst getName]] == "PLACED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+place_new_cells
+write_db $out_dir/4_place.odb
 
+# Wires of every net whose pins changed go; the global router then routes those nets again
+set rerouted 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "Global route: $rerouted nets of changed pins routed again."
+
+# Timing on the global routes. The synthesized cone gates are small, and placed where the
+# released logic left room, so they are sized and buffered here at both corners. The released
+# cells and nets are held with dont_touch for the repair, which then changes only ECO cells and
+# the nets whose pins changed.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set held {}
+foreach inst [$block getInsts] {
+  if { [dict exists $released [$inst getName]] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+    if { ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![dict exists $touched [$net getName]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+global_route -start_incremental
+set before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+foreach object $held {
+  $object setDoNotTouch 0
+}
+place_new_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "Repair: [expr { [llength [$block getInsts]] - $before }] cells added."
 # The released fillers go back wherever no new cell took their place. The rest of the gaps
 # are filled after routing.
 set taken [dict create]
-foreach inst $new_cells {
+foreach inst [$block getInsts] {
+  if { [dict exists $released [$inst getName]] } {
+    continue
+  }
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -609,7 +721,6 @@ foreach filler $fillers {
 }
 global_connect
 puts "Fillers: $restored of [llength $fillers] put back, [llength $dropped] gave way to new cells."
-write_db $out_dir/4_place.odb
 
 # Spare list for the integration notes, in microns
 set spare_file [open $::env(ECO_SPARE_LIST) w]
@@ -621,7 +732,7 @@ foreach inst $spares {
 }
 close $spare_file
 
-# Every cell removed, for the frozen layout's exceptions
+# Every cell removed, for the frozen layout's exceptions, and the nets routed again
 set removed_file [open $::env(ECO_REMOVED_LIST) w]
 foreach name [concat $removed_ties $swept] {
   puts $removed_file "$name logic"
@@ -630,22 +741,20 @@ foreach name $dropped {
   puts $removed_file "$name filler"
 }
 close $removed_file
-
-# Wires of every net whose pins changed go; the global router then routes those nets again
-set rerouted 0
-dict for {name -} $touched {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    continue
+foreach net [$block getNets] {
+  if { ![dict exists $released_nets [$net getName]] } {
+    dict set touched [$net getName] 1
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-global_route -end_incremental
-puts "Global route: $rerouted nets of changed pins routed again."
+foreach inst [$block getInsts] {
+  if { ![dict exists $released [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
 set net_file [open $::env(ECO_NET_LIST) w]
 puts $net_file [join [lsort [dict keys $touched]] \n]
 close $net_file

@@ -133,3 +133,15 @@ eco-registers-selftest: $(ECO_MIRROR)/released.v $(ECO_MIRROR)/registers.py $(EC
 	  $(addprefix --lib ,$(ECO_CELL_LIBS)) --work $(ECO_LAYOUT)/selftest/same --out $(ECO_LAYOUT)/selftest/same.tsv
 	! grep -v '^#' $(ECO_LAYOUT)/selftest/same.tsv | grep -q .
 	@echo "ok   the released netlist against itself has nothing new or changed"
+
+# The checks' own tests on the ECO's netlist, and the ID check on the released netlist, which
+# must fail against revision 0x02
+.PHONY: eco-checks-selftest
+eco-checks-selftest: $(ECO_FINAL)/$(TOP).def $(ECO_CHAIN_FILE)
+	$(MAKE) --no-print-directory checks-selftest CHECK_BUILD=$(ECO_BUILD)/checks CHECK_DEF=$(ECO_FINAL)/$(TOP).def \
+	  CHECK_CHAIN_FILE=$(ECO_CHAIN_FILE) CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_REVISION=2 \
+	  CHECK_SCAN_ARGS="--unchained 'spare_*'"
+	! $(MAKE) --no-print-directory check-bist CHECK_BUILD=$(ECO_BUILD)/checks_released CHECK_REVISION=2 \
+	  > $(ECO_BUILD)/checks_released.log 2>&1
+	grep 'BIST FAIL: ID reads 0x5edc0401, expected 0x5edc0402' $(ECO_BUILD)/checks_released/bist_netlist/bist.log
+	@echo "ok   check-bist fails on the released netlist against revision 0x02"

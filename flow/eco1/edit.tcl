@@ -515,6 +515,9 @@ dict for {region cells} $region_cells {
 foreach share [lrange [lsort -real -decreasing -index 1 $shares] 0 [expr { $cluster_count - $given - 1 }]] {
   dict incr clusters [lindex $share 0]
 }
+foreach region [lsort [dict keys $region_cells]] {
+  puts "Spare region $region: [llength [dict get $region_cells $region]] logic cells, [dict get $clusters $region] clusters"
+}
 
 # Inside a region the clusters sit at the middles of equal shares of its cells, from west to east
 set tie_master [$db findMaster sg13g2_tielo]

@@ -343,7 +343,7 @@ proc nearest_with_room { nets inst } {
   set best "NULL"
   set best_distance 0
   foreach net $nets {
-    if { [loads $net] >= $::fanout_limit } {
+    if { [loads $net] >= $::fanout_limit || [llength [$net getBTerms]] > 0 } {
       continue
     }
     set source [driver $net]
@@ -389,17 +389,24 @@ foreach inst $new_flops {
   }
 }
 
-# scan_en: the new flops get leaf buffers of their own, as the stitch builds them, in groups
-# of up to eight from west to east, each on the nearest net of the tree with room
+# scan_en: the new flops get a branch of their own, as the stitch builds the tree: leaf
+# buffers of up to eight flops each from west to east, and one buffer above them on the
+# nearest net of the tree with room. The port's own net is left alone.
 set scan_master [$db findMaster sg13g2_buf_4]
 set by_place [lsort -integer -index 0 [lmap inst $new_flops { list [lindex [$inst getLocation] 0] $inst }]]
 set groups [expr { ([llength $by_place] + $fanout_limit - 1) / $fanout_limit }]
+set trunk [odb::dbInst_create $block $scan_master "${prefix}_scan_en_buffer_1_0"]
+set trunk_net [odb::dbNet_create $block "${prefix}_scan_en_tree_1_0"]
+[$trunk findITerm X] connect $trunk_net
+set trunk_x 0
+set trunk_y 0
 for { set index 0 } { $index < $groups } { incr index } {
   set first [expr { $index * [llength $by_place] / $groups }]
   set last [expr { ($index + 1) * [llength $by_place] / $groups - 1 }]
-  set buffer [odb::dbInst_create $block $scan_master "${prefix}_scan_en_buffer_$index"]
-  set net [odb::dbNet_create $block "${prefix}_scan_en_tree_$index"]
+  set buffer [odb::dbInst_create $block $scan_master "${prefix}_scan_en_buffer_0_$index"]
+  set net [odb::dbNet_create $block "${prefix}_scan_en_tree_0_$index"]
   [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $trunk_net
   set sum_x 0
   set sum_y 0
   set group [lmap entry [lrange $by_place $first $last] { lindex $entry 1 }]
@@ -409,12 +416,19 @@ for { set index 0 } { $index < $groups } { incr index } {
     incr sum_x $x
     incr sum_y $y
   }
-  $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+  set x [expr { $sum_x / [llength $group] }]
+  set y [expr { $sum_y / [llength $group] }]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  attach [$buffer findITerm A] [nearest_with_room [dict get $trees SCE] $buffer]
+  incr trunk_x $x
+  incr trunk_y $y
   lappend new_cells $buffer
-  puts "[$buffer getName] on [[[$buffer findITerm A] getNet] getName] for [llength $group] flops"
 }
+$trunk setLocation [expr { $trunk_x / $groups }] [expr { $trunk_y / $groups }]
+$trunk setPlacementStatus PLACED
+attach [$trunk findITerm A] [nearest_with_room [dict get $trees SCE] $trunk]
+lappend new_cells $trunk
+puts "Scan enable: $groups leaf buffers behind [$trunk getName] on [[[$trunk findITerm A] getNet] getName]."
 
 # Scan: the new flops go into the neighbour's chain, behind the member nearest to them,
 # in nearest-neighbour order
@@ -652,8 +666,8 @@ puts "Global route: $rerouted nets of changed pins routed again."
 
 # Timing on the global routes. The synthesized cone gates are small, and placed where the
 # released logic left room, so they are sized and buffered here at both corners. The released
-# cells and nets are held with dont_touch for the repair, which then changes only ECO cells and
-# the nets whose pins changed.
+# cells are locked and every released net and cell is held with dont_touch for the repair,
+# which then changes only the ECO's own cells and nets.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -670,7 +684,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if { ![dict exists $touched [$net getName]] && ![$net isDoNotTouch] } {
+  if { [dict exists $released_nets [$net getName]] && ![$net isDoNotTouch] } {
     $net setDoNotTouch 1
     lappend held $net
   }
@@ -688,6 +702,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 puts "Repair: [expr { [llength [$block getInsts]] - $before }] cells added."
+
+# The repair names its cells and nets by kind: they take the ECO prefix like the rest
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $released $name] && ![string match "${prefix}_*" $name] && ![string match "${spare_prefix}_*" $name] &&
+       ![is_register $inst] } {
+    $inst rename "${prefix}_$name"
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $released_nets $name] && ![string match "${prefix}_*" $name] && ![string match "${spare_prefix}_*" $name] &&
+       [llength [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] && [is_register [$iterm getInst]] ? 1 : [continue] } }]] == 0 } {
+    $net rename "${prefix}_$name"
+    incr renamed
+  }
+}
+puts "Repair: $renamed cells and nets given the prefix $prefix."
 # The released fillers go back wherever no new cell took their place. The rest of the gaps
 # are filled after routing.
 set taken [dict create]

@@ -229,6 +229,16 @@ macros.
      - 0
      - 0
      - 0.718 mm2, 52.1%; drop 2.97 / 3.48 mV
+   * - K1
+     - ``7d38502`` (revision 0x02)
+     - ECO 1 on the routed layout of R2, partial sign-off (frozen, routing,
+       slack, electrical, clocks, equiv, rtl) PASS
+     - +0.556
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 0.730 mm2, 52.4%; 1,109 cells added, 294 removed, 1,578 nets rerouted
 
 ``signoff.csv`` holds the figures of F3, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -3,15 +3,14 @@
 
 Registers, clock gates and macros are cut out of both netlists: each of their
 outputs becomes an input named after the instance and pin, and each of their
-inputs an output. The equivalence checker of Yosys then proves every output of
-the two combinational remainders equal, with the cut points of the same name
-taken as the same signal. An input pin whose logic is not proved equal marks
-its register as changed.
+inputs an output. Every output that both remainders have is then compared,
+with the cut points of the same name taken as the same signal. An input pin
+whose logic differs marks its register as changed, and a point that is
+neither proved nor refuted stops the comparison.
 """
 
 import argparse
 import os
-import re
 import subprocess
 import sys
 
@@ -62,8 +61,8 @@ def write_cut(module, inputs, outputs, gates, path):
     for index, (cell, name, pins) in enumerate(gates):
         connections = ", ".join(f".{pin}({net(signal)})" for pin, signal in sorted(pins.items()))
         body.append(f"  {cell} {module}_g{index} ({connections});")
-    # An output that is an input's own net goes through a buffer, since the prover of Yosys
-    # fails to pair an output that is only another name of an input.
+    # An output that is an input's own net goes through a buffer, so that every output is
+    # driven by a cell of its own.
     read = {signal for signal in inputs.values() if signal is not None}
     for index, (port, signal) in enumerate(outputs.items()):
         if signal in read:

@@ -92,6 +92,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_LAYOUT)/7_fill.odb $(ECO_MIRROR)/6_1_fill.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_LAYOUT)/7_fill.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_MIRROR)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_CHAIN_FILE) $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_ORFS_MAKE) do-6_report
 	$(ECO_ORFS_MAKE) do-gds
 

@@ -304,7 +304,7 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_NETLIST)
 # Scan chains as stitched, held to the hand-off netlist: eight chains on their clocks and every
 # scan flop in one of them. Spare flops (spare_*) are left unchained on purpose and are only counted.
 $(HANDOFF)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF)/$(TOP).v checks/scan_chains.py
-	$(FLOW_PYTHON) checks/scan_chains.py --spare-prefix spare_ $< $(HANDOFF)/$(TOP).v > /dev/null
+	$(FLOW_PYTHON) checks/scan_chains.py --unchained 'spare_*' $< $(HANDOFF)/$(TOP).v > /dev/null
 	cp $< $@
 
 # Hand-off constraints in plain SDC. A session per mode and corner reads the project's constraints
@@ -436,7 +436,7 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID) $(HANDOFF)/$(TOP)_scan_chai
 	perl -pe 's/^(chain 3 \S+ )(\d+) \{[^}]*\} /$$1 . ($$2 - 1) . " "/e' $(HANDOFF)/$(TOP)_scan_chains.txt \
 	  > $(HANDOFF_DAMAGED)/scan_chains.txt
 	! cmp -s $(HANDOFF)/$(TOP)_scan_chains.txt $(HANDOFF_DAMAGED)/scan_chains.txt
-	! $(FLOW_PYTHON) checks/scan_chains.py --spare-prefix spare_ $(HANDOFF_DAMAGED)/scan_chains.txt $(HANDOFF)/$(TOP).v \
+	! $(FLOW_PYTHON) checks/scan_chains.py --unchained 'spare_*' $(HANDOFF_DAMAGED)/scan_chains.txt $(HANDOFF)/$(TOP).v \
 	  > $(HANDOFF_DAMAGED)/scan_chains.log 2>&1
 	grep -E '^1 scan flops of the netlist are in no chain' $(HANDOFF_DAMAGED)/scan_chains.log
 	@echo "ok   chain check fails on a chain file without the first flop of chain 3"

@@ -67,22 +67,54 @@ ci-layout: synth
 	$(MAKE) --no-print-directory equivalence-placed
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
 
-# Sign-off from a clean checkout: synthesis, layout to GDS, views, the
-# project's own checks and their self-tests, both configurations, then the
-# IR report and maps and the hand-off package with its manifest
-.PHONY: signoff
+# Sign-off from a clean checkout. The frozen flow rebuilds the released layout,
+# which is signed off again while ECO 1 works on its routed database. The ECO
+# layout then gets the hand-off set, the project's own checks and both ECO
+# configurations; the self-tests run beside its main sign-off run.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_RECORD ?=
+ECO_SOURCE = HANDOFF_SOURCE=$(ECO_NAME)
+ECO_SIGNOFF_OUT = build/signoff/$(TOP)_$(ECO_NAME)
+
+# F2's hot-spot thresholds (80% of its worst drop per rail), against which
+# later maps count the windows that are still hot
+F2_HOT_VDD_MV := 4.538
+F2_HOT_VSS_MV := 4.972
+
+.PHONY: signoff signoff-frozen signoff-eco signoff-eco-runs signoff-selftests
 signoff: synth
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory -j 3 timing clock-skew clock-skew-selftest handoff
-	$(MAKE) --no-print-directory model-compare model-compare-selftest
-	$(MAKE) --no-print-directory checks checks-selftest
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/savory_edc -j $(THREADS)
-	$(SIGNOFF) run signoff/savory_edc_sustained.toml --only bench,power,ir,goals \
-	  --out build/signoff/savory_edc_sustained -j $(THREADS)
-	$(MAKE) --no-print-directory ir-report ir-report-selftest
-	$(MAKE) --no-print-directory em-report em-report-selftest path-excerpt-selftest
-	$(MAKE) --no-print-directory handoff-package handoff-selftest
+	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco
+
+signoff-frozen:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_sustained.toml --only bench,power,ir,goals \
+	  --out build/signoff/$(TOP)_sustained -j $(SIGNOFF_THREADS)
+
+# The manifest compares the ECO set's LEF with the frozen layout's, which is
+# made first.
+signoff-eco:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/handoff/$(TOP).lef
+	$(MAKE) --no-print-directory -j 3 $(ECO_SOURCE) timing clock-skew handoff
+	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory -j 2 signoff-eco-runs signoff-selftests
+	$(MAKE) --no-print-directory $(ECO_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
+	$(MAKE) --no-print-directory $(ECO_SOURCE) em-report
+	$(MAKE) --no-print-directory $(ECO_SOURCE) handoff-package
+
+# The sustained run includes the frozen check, whose figures its goals read.
+signoff-eco-runs:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_$(ECO_NAME)_sustained.toml --only bench,power,ir,frozen,goals \
+	  --out $(ECO_SIGNOFF_OUT)_sustained -j $(SIGNOFF_THREADS)
+
+signoff-selftests:
+	$(MAKE) --no-print-directory clock-skew-selftest checks-selftest eco-checks-selftest eco-registers-selftest
+	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare-selftest handoff-selftest
+	$(MAKE) --no-print-directory ir-report-selftest em-report-selftest path-excerpt-selftest
 
 include eco/eco.mk
 include flow/eco1.mk

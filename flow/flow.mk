@@ -134,6 +134,37 @@ RCX_RULES_FILE := $(PLATFORM_HOME)/IHP_rcx_patterns.rules
 corner_libs = $(PLATFORM_HOME)/lib/sg13g2_stdcell_$(CORNER_CELLS_$(1)).lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(CORNER_SRAMS_$(1)).lib)
 
+# Source of the hand-off set. By default it is the frozen layout in build/flow/final, and the set
+# goes to build/flow/handoff. HANDOFF_SOURCE=NAME takes another routed database from
+# build/NAME/final (an ECO), with the chain file of its flow results in build/NAME/layout, and
+# writes its set and work files under build/NAME. Any of the variables below can be given on
+# its own as well.
+HANDOFF_SOURCE ?=
+ifeq ($(HANDOFF_SOURCE),)
+HANDOFF_DB_DIR ?= $(FLOW_FINAL)
+HANDOFF_OUT ?= $(FLOW_BUILD)
+HANDOFF_WORK ?= $(FLOW_FINAL)
+HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+HANDOFF_RTL ?= rtl
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+else
+HANDOFF_DB_DIR ?= $(abspath build/$(HANDOFF_SOURCE)/final)
+HANDOFF_OUT ?= $(abspath build/$(HANDOFF_SOURCE))
+HANDOFF_WORK ?= $(HANDOFF_OUT)/handoff_work
+HANDOFF_CHAINS ?= $(abspath build/$(HANDOFF_SOURCE)/layout/scan_chains.txt)
+HANDOFF_RTL ?= build/$(HANDOFF_SOURCE)/src/rtl
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_$(HANDOFF_SOURCE)
+endif
+HANDOFF_DEF ?= $(HANDOFF_DB_DIR)/$(TOP).def
+HANDOFF_GDS ?= $(HANDOFF_DB_DIR)/$(TOP).gds
+HANDOFF_NETLIST ?= $(HANDOFF_DB_DIR)/$(TOP).v
+HANDOFF ?= $(HANDOFF_OUT)/handoff
+IR_OUT ?= $(HANDOFF_OUT)/ir
+# The revision comes from the ID register of the source's RTL unless it is given here
+HANDOFF_REVISION ?=
+# The LEF of the frozen database's set, which every other set's LEF is compared with
+FROZEN_HANDOFF := $(FLOW_BUILD)/handoff
+
 # Core clock skew over every clk sink and the macros' lead, one session per corner:
 # corner, DEF, skew limit, lead limit, SPEF
 CLOCK_SKEW_LIMIT := 0.6
@@ -176,36 +207,6 @@ clock-skew-selftest: $(FINAL_DEF)
 	grep '^FAIL clock skew at slow' $(SKEW_DAMAGED)/detour.log
 	@echo "ok   clock skew check fails on a detoured register clock"
 
-# Source of the hand-off set. By default it is the frozen layout in build/flow/final, and the set
-# goes to build/flow/handoff. HANDOFF_SOURCE=NAME takes another routed database from
-# build/NAME/final (an ECO), with the chain file of its flow results in build/NAME/layout, and
-# writes its set and work files under build/NAME. Any of the variables below can be given on
-# its own as well.
-HANDOFF_SOURCE ?=
-ifeq ($(HANDOFF_SOURCE),)
-HANDOFF_DB_DIR ?= $(FLOW_FINAL)
-HANDOFF_OUT ?= $(FLOW_BUILD)
-HANDOFF_WORK ?= $(FLOW_FINAL)
-HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
-HANDOFF_RTL ?= rtl
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
-else
-HANDOFF_DB_DIR ?= $(abspath build/$(HANDOFF_SOURCE)/final)
-HANDOFF_OUT ?= $(abspath build/$(HANDOFF_SOURCE))
-HANDOFF_WORK ?= $(HANDOFF_OUT)/handoff_work
-HANDOFF_CHAINS ?= $(abspath build/$(HANDOFF_SOURCE)/layout/scan_chains.txt)
-HANDOFF_RTL ?= build/$(HANDOFF_SOURCE)/src/rtl
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_$(HANDOFF_SOURCE)
-endif
-HANDOFF_DEF ?= $(HANDOFF_DB_DIR)/$(TOP).def
-HANDOFF_GDS ?= $(HANDOFF_DB_DIR)/$(TOP).gds
-HANDOFF_NETLIST ?= $(HANDOFF_DB_DIR)/$(TOP).v
-HANDOFF ?= $(HANDOFF_OUT)/handoff
-IR_OUT ?= $(HANDOFF_OUT)/ir
-# The revision comes from the ID register of the source's RTL unless it is given here
-HANDOFF_REVISION ?=
-# The LEF of the frozen database's set, which every other set's LEF is compared with
-FROZEN_HANDOFF := $(FLOW_BUILD)/handoff
 
 # Extraction, parasitics and slack at each corner from the source's DEF, with the
 # constraints of each mode as sign-off reads them

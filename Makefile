@@ -113,7 +113,7 @@ signoff-eco-runs:
 
 signoff-selftests:
 	$(MAKE) --no-print-directory clock-skew-selftest checks-selftest eco-checks-selftest eco-registers-selftest
-	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare-selftest handoff-selftest
+	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest
 	$(MAKE) --no-print-directory ir-report-selftest em-report-selftest path-excerpt-selftest
 
 include eco/eco.mk

@@ -934,7 +934,8 @@ synchronizers. With ``scan_en`` high the flops shift. In functional mode
 ``test_mode`` and ``scan_en`` must be tied low, since the functional
 constraints hold them there.
 
-The 5,820 flops form eight chains, each on one clock. Both clocks must run
+The 5,853 flops of revision 0x02 (5,820 in revision 0x01) form eight
+chains, each on one clock. Both clocks must run
 at the shift rate of at most 25 MHz (40 ns), which the shift-mode
 constraints in the hand-off folder time. ``scan_en`` is distributed by a
 buffer tree of four levels inside the block.
@@ -945,18 +946,49 @@ buffer tree of four levels inside the block.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 819 or 820 each (0, 2, 4 and 6 have 820)
+     - 853 (820 in revision 0x01, which ECO 1 extended by its 33 new flops)
+   * - 1 to 6
+     - ``clk``
+     - 819 or 820 each (2, 4 and 6 have 820)
    * - 7
      - ``reg_clk``
      - 83
 
-These are the lengths that the scan check of F3 shifted through
-(``make check-scan``). A pattern takes 820 shift cycles, 32.8 us at 25 MHz,
-and chain 7 needs 737 cycles of padding in front of its data to line up
-with the others. In F3 the shift mode had 3.0 ns of setup slack at the slow
+These are the lengths that the scan check shifted through, F3 for
+revision 0x01 and K1 for revision 0x02 (``make check-scan``, ``make
+eco-checks``). In revision 0x02 a pattern takes 853 shift cycles, 34.1 us
+at 25 MHz, and the shorter chains need padding in front of their data to
+line up with chain 0 (770 cycles for chain 7). The hand-off set holds the
+chain file (``savory_edc_scan_chains.txt``), checked against the netlist.
+The 47 spare flops are in no chain (see Spare cells). In F3 the shift mode had 3.0 ns of setup slack at the slow
 corner.
+
+Spare cells
+-----------
+
+Revision 0x02 carries spare cells for metal-only fixes after first silicon,
+about one per hundred placed logic cells. They stand in clusters spread
+over the standard-cell area in proportion to the logic around them (8 x 4
+regions of 391 x 388 um, none in the notch). Each cluster holds one each of
+NAND2, NOR2, AND2, OR2, INV, BUF, MUX2 and XOR2 (``sg13g2_*_1``), one scan
+flop (``sg13g2_sdfrbpq_1``) and three tie-low cells that hold all its
+inputs. Outputs are open. A cell is named ``spare_<cluster>_<master>``, the
+ties ``spare_<cluster>_tie_<n>``. The gates and ties are ``dont_touch``, the
+flops are not, so that a fix can take them without the tree builder
+stopping. The spare flops' clock pins are tied low, so they are not on the
+clock tree and not in any scan chain. A fix that uses one connects its
+clock to the nearest leaf of its domain's tree, whose leaf nets hold up to
+eight loads.
+
+The hand-off set lists every spare cell with its master and place
+(``savory_edc_spares.txt``), and ``make spare-table`` writes the clusters
+below from it.
+
+.. begin generated spare table
+
+.. end generated spare table
 
 Memory BIST
 -----------

@@ -154,6 +154,7 @@ HANDOFF_WORK ?= $(HANDOFF_OUT)/handoff_work
 HANDOFF_CHAINS ?= $(abspath build/$(HANDOFF_SOURCE)/layout/scan_chains.txt)
 HANDOFF_RTL ?= build/$(HANDOFF_SOURCE)/src/rtl
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_$(HANDOFF_SOURCE)
+HANDOFF_SPARES ?= $(wildcard build/$(HANDOFF_SOURCE)/layout/spares.txt)
 endif
 HANDOFF_DEF ?= $(HANDOFF_DB_DIR)/$(TOP).def
 HANDOFF_GDS ?= $(HANDOFF_DB_DIR)/$(TOP).gds
@@ -386,8 +387,30 @@ $(HANDOFF)/readback.txt: $(READBACK_REPORT)
 	cp $< $@
 
 .PHONY: handoff handoff-package handoff-selftest integration-tables
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_GRID) $(HANDOFF)/$(TOP)_scan_chains.txt $(HANDOFF)/readback.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_GRID) $(HANDOFF)/$(TOP)_scan_chains.txt $(HANDOFF)/readback.txt \
+    $(if $(HANDOFF_SPARES),$(HANDOFF)/$(TOP)_spares.txt)
 	@ls -l $(HANDOFF)
+
+# Spare cells for the chip's metal-only fixes, each of them checked to be in the layout
+$(HANDOFF)/$(TOP)_spares.txt: $(HANDOFF_SPARES) $(HANDOFF_DEF) flow/spare_table.py
+	$(FLOW_PYTHON) flow/spare_table.py $< --def $(HANDOFF_DEF) --run check > /dev/null
+	cp $< $@
+
+# The spare check must fail on a list that names a cell the layout lacks
+.PHONY: spare-table-selftest
+spare-table-selftest: $(HANDOFF)/$(TOP)_spares.txt
+	mkdir -p $(HANDOFF_WORK)/spares_damaged
+	sed '2s/^spare_[0-9]*_/spare_9999_/' $< > $(HANDOFF_WORK)/spares_damaged/spares.txt
+	! $(FLOW_PYTHON) flow/spare_table.py $(HANDOFF_WORK)/spares_damaged/spares.txt --def $(HANDOFF_DEF) --run check \
+	  > $(HANDOFF_WORK)/spares_damaged/check.log 2>&1
+	grep -q 'spare cells are not in' $(HANDOFF_WORK)/spares_damaged/check.log
+	@echo "ok   spare check fails on a spare cell that the layout lacks"
+
+# The spare cluster table of the integration notes, from a run that the run table names
+.PHONY: spare-table
+spare-table: $(HANDOFF)/$(TOP)_spares.txt
+	@test -n "$(RUN)" || { echo "Name the run that made the hand-off folder: make spare-table RUN=..."; exit 1; }
+	$(FLOW_PYTHON) flow/spare_table.py $< --def $(HANDOFF_DEF) --run "$(RUN)" --doc doc/integration.rst
 
 # The IR maps and the manifest need the sign-off run of the source, so they come after it. The
 # manifest is written on every call, since the commit and the state of the tree change without

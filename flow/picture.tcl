@@ -33,6 +33,44 @@ if { [catch {
     gui::set_display_controls "Misc/Instances/Names" visible true
   }
 
+  # Spare clusters (spare_<n>_*) as a dot each, and the centre of the ECO's own cells
+  if { [info exists ::env(PICTURE_ECO_PREFIX)] && $::env(PICTURE_ECO_PREFIX) != "" } {
+    array set spare_x {}
+    array set spare_y {}
+    array set spare_count {}
+    set eco_x 0
+    set eco_y 0
+    set eco_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      if { [regexp {^spare_(\d+)_} [$inst getName] -> cluster] } {
+        if { ![info exists spare_count($cluster)] } {
+          set spare_x($cluster) 0
+          set spare_y($cluster) 0
+          set spare_count($cluster) 0
+        }
+        set spare_x($cluster) [expr { $spare_x($cluster) + $x }]
+        set spare_y($cluster) [expr { $spare_y($cluster) + $y }]
+        incr spare_count($cluster)
+      } elseif { [string match "$::env(PICTURE_ECO_PREFIX)*" [$inst getName]] } {
+        set eco_x [expr { $eco_x + $x }]
+        set eco_y [expr { $eco_y + $y }]
+        incr eco_count
+      }
+    }
+    if { $eco_count == 0 || [array size spare_count] == 0 } {
+      error "no cell named $::env(PICTURE_ECO_PREFIX)* or spare_*"
+    }
+    foreach cluster [array names spare_count] {
+      gui::add_label [ord::dbu_to_microns [expr { round($spare_x($cluster) / $spare_count($cluster)) }]] \
+        [ord::dbu_to_microns [expr { round($spare_y($cluster) / $spare_count($cluster)) }]] "\u25cf" center cyan 12
+    }
+    gui::add_label [ord::dbu_to_microns [expr { round($eco_x / $eco_count) }]] \
+      [ord::dbu_to_microns [expr { round($eco_y / $eco_count) }]] "ECO 1" center yellow 16
+  }
+
   # Offscreen, the image is only drawn for an area given in full.
   set die [[ord::get_db_block] getDieArea]
   set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {

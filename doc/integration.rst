@@ -24,6 +24,22 @@ sign-off at RTL freeze, had the first, narrower grid. The tables between the
 "generated" comments are written by ``make integration-tables RUN=...`` from
 the hand-off folder, so a new run refreshes them in place.
 
+Revision 0x02
+-------------
+
+Revision 0x02 (release 1.2) is ECO 1 on the routed layout of revision 0x01
+(release 1.1). For software, FAIL_COUNT (0x09) no longer counts result
+records with no segment, a new counter NOSEG_COUNT (0x0C) counts them, and
+ID reads 0x5EDC0402 (interface specification, "Registers"). For the chip,
+ports, pins, outline, supply pins, clocks and modes stay as they were, and
+the block LEF is byte-identical to that of revision 0x01, so the floorplan
+and the routing around the block stand. About 1,100 cells were added (the
+new logic, its buffers and the spare cells below) and about 300 removed,
+and about 1,600 nets were routed again, all inside the block. The views
+drawn from the layout (GDS, Liberty, netlists, SPEF, SDC, grid description,
+IR maps) are built again from the ECO layout and must replace those of
+revision 0x01.
+
 Outline and keep-out
 --------------------
 

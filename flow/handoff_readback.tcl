@@ -55,7 +55,12 @@ if { [catch {
           puts "annotation $kind $count"
         } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
           set pin [get_pins $name]
-          set net [get_nets -of_objects $pin]
+          set net [get_nets -quiet -of_objects $pin]
+          # A spare cell's output drives no net at all
+          if { [llength $net] == 0 || $net == "NULL" } {
+            puts "unannotated $name net none loads 0"
+            continue
+          }
           set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
           incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
           puts "unannotated $name net [get_full_name $net] loads $loads"

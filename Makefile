@@ -70,7 +70,8 @@ ci-layout: synth
 # Sign-off from a clean checkout. The frozen flow rebuilds the released layout,
 # which is signed off again while ECO 1 works on its routed database. The ECO
 # layout then gets the hand-off set, the project's own checks and both ECO
-# configurations; the self-tests run beside its main sign-off run.
+# configurations; the self-tests that read no sign-off run go beside its
+# main sign-off run.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_RECORD ?=
 ECO_SOURCE = HANDOFF_SOURCE=$(ECO_NAME)
@@ -104,6 +105,8 @@ signoff-eco:
 	$(MAKE) --no-print-directory $(ECO_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
 	$(MAKE) --no-print-directory $(ECO_SOURCE) em-report
 	$(MAKE) --no-print-directory $(ECO_SOURCE) handoff-package
+	$(MAKE) --no-print-directory $(ECO_SOURCE) ir-report-selftest em-report-selftest path-excerpt-selftest \
+	  PATHS_RUN=$(ECO_SIGNOFF_OUT)
 
 # The sustained run includes the frozen check, whose figures its goals read.
 signoff-eco-runs:
@@ -114,7 +117,6 @@ signoff-eco-runs:
 signoff-selftests:
 	$(MAKE) --no-print-directory clock-skew-selftest checks-selftest eco-checks-selftest eco-registers-selftest
 	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest
-	$(MAKE) --no-print-directory ir-report-selftest em-report-selftest path-excerpt-selftest
 
 include eco/eco.mk
 include flow/eco1.mk

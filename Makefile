@@ -115,7 +115,8 @@ signoff-eco-runs:
 	  --out $(ECO_SIGNOFF_OUT)_sustained -j $(SIGNOFF_THREADS)
 
 signoff-selftests:
-	$(MAKE) --no-print-directory clock-skew-selftest checks-selftest eco-checks-selftest eco-registers-selftest
+	$(MAKE) --no-print-directory clock-skew-selftest checks-selftest eco-checks-selftest eco-registers-selftest \
+	  eco-floorplan-selftest
 	$(MAKE) --no-print-directory $(ECO_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest
 
 include eco/eco.mk

@@ -225,7 +225,8 @@ def gap(a, b):
 
 
 class Checker:
-    def __init__(self, settings, plan, limits, masters, design):
+    def __init__(self, settings, plan, limits, masters, design, unchained=()):
+        self.unchained = list(unchained)
         self.settings = settings
         self.plan = plan
         self.limits = limits
@@ -601,7 +602,13 @@ class Checker:
                 if fnmatch.fnmatchcase(last, sync.replace("[", "[[]")) and stage and stage.group(1) == "0":
                     misses.append(f"chain {chain} ends on the first synchronizer stage {last}")
 
-        missing = flops - set(chained)
+        # Spare flops stand off the clock tree, in no chain and without scan_en
+        spares = {f for f in flops if any(fnmatch.fnmatchcase(unescape(f), p) for p in self.unchained)}
+        chained_spares = spares & set(chained)
+        if chained_spares:
+            misses.append(f"{len(chained_spares)} flops of --unchained are in a chain, "
+                          f"such as {unescape(sorted(chained_spares)[0])}")
+        missing = flops - set(chained) - spares
         if missing:
             misses.append(f"{len(missing)} flops are in no chain, such as {unescape(sorted(missing)[0])}")
 
@@ -624,7 +631,7 @@ class Checker:
         depth = max((d for _, d, _ in tree), default=0)
         enable_loads = {i for i, p, inverted in reach(enable, set())[0]
                         if p == "SCE" and not inverted} if enable else set()
-        off = [f for f in flops if f not in enable_loads]
+        off = [f for f in flops - spares if f not in enable_loads]
         if off:
             misses.append(f"{len(off)} flops have no scan_en, such as {unescape(sorted(off)[0])}")
 
@@ -634,8 +641,9 @@ class Checker:
         if core and max(core) and 100.0 * (max(core) - min(core)) / max(core) > balance:
             misses.append(f"chains on {first} range from {min(core)} to {max(core)} flops, over {balance:g}%")
         self.result("scan chains", misses,
-                    f"{len(flops)} flops in {len(lengths)} chains of {sorted(lengths.values())}, "
-                    f"scan_en tree of {len(tree)} nets and {depth} levels")
+                    f"{len(flops) - len(spares)} flops in {len(lengths)} chains of {sorted(lengths.values())}, "
+                    f"scan_en tree of {len(tree)} nets and {depth} levels"
+                    + (f", {len(spares)} spare flops outside the chains" if self.unchained else ""))
 
 
 def main():
@@ -646,6 +654,8 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the site size")
     parser.add_argument("--limits", default="signoff/savory_edc.limits.toml", help="locked limits")
     parser.add_argument("--no-scan", action="store_true", help="a floorplan DEF, before the chains")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of flops that stay out of every chain, such as spares off the clock")
     parser.add_argument("def_file", help="placed DEF")
     args = parser.parse_args()
 
@@ -661,7 +671,7 @@ def main():
         for name, component in design["components"].items():
             if component["master"] not in masters:
                 raise CheckError(f"component {name} is a {component['master']}, which no LEF holds")
-        checker = Checker(settings, plan, limits, masters, design)
+        checker = Checker(settings, plan, limits, masters, design, args.unchained)
         checker.check_settings()
         checker.check_die()
         checker.check_utilization()

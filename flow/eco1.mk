@@ -106,8 +106,25 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST)
 
 eco-layout: eco-synth
-	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) $(ECO_CHAIN_FILE)
+	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) $(ECO_CHAIN_FILE) $(ECO_FINAL)/floorplan_check.log
 	@ls -l $(ECO_FINAL_FILES)
+	@tail -n 1 $(ECO_FINAL)/floorplan_check.log
+
+# The released floorplan rules hold for the ECO layout too, with the spare flops left out of
+# the chains by name
+$(ECO_FINAL)/floorplan_check.log: $(ECO_FINAL)/$(TOP).def flow/check_floorplan.py flow/config.mk
+	$(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --unchained 'spare_*' $< > $@.tmp 2>&1 \
+	  || { cat $@.tmp; exit 1; }
+	grep -E '^PASS (utilization|scan chains)' $@.tmp
+	mv $@.tmp $@
+
+# Without the spare pattern the same check must fail on the spare flops
+.PHONY: eco-floorplan-selftest
+eco-floorplan-selftest: $(ECO_FINAL)/floorplan_check.log
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) $(ECO_FINAL)/$(TOP).def \
+	  > $(ECO_LAYOUT)/floorplan_selftest.log 2>&1
+	grep -qE 'flops are in no chain, such as spare_' $(ECO_LAYOUT)/floorplan_selftest.log
+	@echo "ok   floorplan check fails on the spare flops without their pattern"
 
 $(ECO_CHAIN_FILE) $(ECO_SPARE_LIST): $(ECO_LAYOUT)/5_grt.odb
 

@@ -259,7 +259,18 @@ macros.
      - +0.079
      - 0
      - 0
-     - 0.730 mm2, 52.4%; 1,109 cells added, 294 removed, 1,578 nets rerouted
+     - 0.730 mm2, 52.5%; 1,109 cells added, 294 removed, 1,578 nets rerouted
+   * - K2
+     - ``7d38502`` (revision 0x02)
+     - full sign-off of the ECO configuration on K1's layout, recorded;
+       sustained configuration; hand-off set of the ECO layout
+     - +0.556
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
 
-``signoff.csv`` holds the figures of F3, written by the sign-off command's
+``signoff.csv`` holds the figures of F3 for the released configuration and
+those of K2 for the ECO configuration, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

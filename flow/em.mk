@@ -4,7 +4,10 @@
 EM_RUN ?= $(HANDOFF_SIGNOFF)
 EM_OUT ?= $(HANDOFF_OUT)/em
 EM_SELFTEST := build/em_selftest
-EM_INPUTS = --def $(HANDOFF_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --limits flow/em_limits.toml
+# An ECO's run also reads the frozen layout it started from, which the report then leaves aside.
+EM_FROZEN_START ?= $(if $(HANDOFF_SOURCE),build/flow/final/$(TOP).def)
+EM_INPUTS = --def $(HANDOFF_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --limits flow/em_limits.toml \
+  $(addprefix --frozen-start ,$(EM_FROZEN_START))
 
 .PHONY: em-report em-report-selftest
 

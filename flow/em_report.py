@@ -823,6 +823,8 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--frozen-start", action="append", default=[],
+                        help="a DEF that the run read only as an ECO's frozen start, as report.json names it")
     args = parser.parse_args()
     try:
         run = Path(args.run)
@@ -836,7 +838,12 @@ def main():
         limits = Limits(args.limits)
         lef = Lef(args.lef)
         layout = Def(args.def_path, lef, args.nets)
-        analysed = [digest for name, digest in (report.get("inputs") or {}).items() if name.endswith(".def")]
+        inputs = report.get("inputs") or {}
+        missing_starts = [name for name in args.frozen_start if name not in inputs]
+        if missing_starts:
+            raise InputError(f"{report_path}: names no input {missing_starts[0]}")
+        analysed = [digest for name, digest in inputs.items()
+                    if name.endswith(".def") and name not in args.frozen_start]
         if len(analysed) != 1:
             raise InputError(f"{report_path}: names {len(analysed)} DEFs, so the analysed layout is unknown")
         if analysed[0] != layout.sha256:

@@ -718,6 +718,7 @@ DESCRIPTIONS = [
      + {None: "", "max": ", late arcs for setup", "min": ", early arcs for hold"}[side]
      + (", the worse of the parasitics as drawn and with metal fill" if side else "")),
     (r"_scan_chains\.txt$", "scan chains as stitched: chain, clock, length and flops of each"),
+    (r"_spares\.txt$", "spare cells for metal-only fixes: name, master and place of each"),
     (r"_(slow|typ|fast)\.spef$", "extracted parasitics as drawn, {0} corner"),
     (r"_(slow|typ|fast)_filled\.spef$", "extracted parasitics with metal fill over the L on Metal1 to TopMetal2 "
      "as a grounded net, {0} corner"),
@@ -784,11 +785,14 @@ def manifest(args):
                + (f", not run: {', '.join(report['not_run'])}" if report.get("not_run") else ""))
 
     # The sign-off run must have judged the GDS that is handed off, and the DEF that the grid was read from
-    judged = {os.path.basename(path): digest for path, digest in report.get("inputs", {}).items()}
+    # An ECO's run also names the frozen DEF it started from, under the same file name.
+    judged = {}
+    for path, digest in report.get("inputs", {}).items():
+        judged.setdefault(os.path.basename(path), set()).add(digest)
     gds = os.path.join(args.handoff, f"{args.top}.gds")
     with open(os.path.join(args.handoff, f"{args.top}_grid.json")) as handle:
         grid_def = json.load(handle)["def_sha256"]
-    same = {"GDS": judged.get(f"{args.top}.gds") == sha256(gds), "DEF": judged.get(f"{args.top}.def") == grid_def,
+    same = {"GDS": judged.get(f"{args.top}.gds") == {sha256(gds)}, "DEF": grid_def in judged.get(f"{args.top}.def", set()),
             "source DEF": sha256(args.source_def) == grid_def}
     if not all(same.values()):
         raise SystemExit(f"{args.signoff}: the sign-off run, the grid description and the source disagree on the "

@@ -435,8 +435,9 @@ class Run:
         self.power_mw = figures["power_mw"]
         # The check states the drop in mV and as a share of the supply, so the two give the supply
         self.supply = 0.1 * self.figure_mv / self.figure_pct
-        self.def_hash = next((digest for name, digest in (report.get("inputs") or {}).items()
-                              if name.endswith(".def")), None)
+        # An ECO's run also names the frozen layout it started from: the layout's own DEF is the one
+        digests = [digest for name, digest in (report.get("inputs") or {}).items() if name.endswith(".def")]
+        self.def_hash = layout.sha256 if layout.sha256 in digests else next(iter(digests), None)
         if self.def_hash and self.def_hash != layout.sha256:
             raise InputError(f"{report_path}: the run read a DEF with sha256 {self.def_hash[:12]}, "
                              f"not {layout.path} ({layout.sha256[:12]})")

@@ -36,11 +36,13 @@ def drop_limit(text, layer):
     return result
 
 
-def command(args, run, limits, out):
+def command(args, run, limits, out, starts=None):
     line = [sys.executable, str(HERE / "em_report.py"), "--run", str(run), "--def", args.def_path,
             "--limits", str(limits), "--out", str(out)]
     for lef in args.lef:
         line += ["--lef", lef]
+    for start in args.frozen_start if starts is None else starts:
+        line += ["--frozen-start", start]
     return line
 
 
@@ -51,6 +53,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--frozen-start", action="append", default=[])
     args = parser.parse_args()
     run = Path(args.run)
     out = Path(args.out)
@@ -98,6 +101,13 @@ def main():
     (case / "limits.toml").write_text(limits)
     cases["file_missing"] = (case, r"^FAIL: .*VSS\.current\.csv: missing")
 
+    # An ECO's run that also read its frozen start must not pass without being told so
+    if args.frozen_start:
+        case = out / "frozen_start_unnamed"
+        link_run(run, case / "run")
+        (case / "limits.toml").write_text(limits)
+        cases["frozen_start_unnamed"] = (case, r"^FAIL: .*names 2 DEFs")
+
     # Each damaged copy must end in a non-zero exit and the expected FAIL line
     passed, failed = 0, 0
     pending = list(cases.items())
@@ -106,7 +116,8 @@ def main():
         while pending and len(running) < PARALLEL:
             name, (case, expected) = pending.pop(0)
             log = open(case / "report.log", "w")
-            process = subprocess.Popen(command(args, case / "run", case / "limits.toml", case / "out"),
+            starts = [] if name == "frozen_start_unnamed" else None
+            process = subprocess.Popen(command(args, case / "run", case / "limits.toml", case / "out", starts),
                                        stdout=log, stderr=subprocess.STDOUT, text=True)
             running.append((name, case, expected, process, log))
         name, case, expected, process, log = running.pop(0)

@@ -732,7 +732,9 @@ RTL freeze
 The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
 register that the first full sign-off run (F1) asked for. The outline was
 fixed at the same time (see Floorplan). A later change to the RTL needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The files in ``rtl/``
+stay as frozen, and revision 0x02 changes them only through the patches of
+ECO 1 (see the next section).
 
 Revision 0x02 (ECO 1)
 ---------------------

@@ -270,6 +270,16 @@ macros.
      - 0
      - 0
      - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+   * - R3
+     - ``920c435`` (revision 0x02)
+     - release 1.2 from a clean clone: frozen layout and ECO layout signed
+       off, ECO ``--release`` with nothing open
+     - +0.556
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
 
 ``signoff.csv`` holds the figures of F3 for the released configuration and
 those of K2 for the ECO configuration, written by the sign-off command's

@@ -22,7 +22,7 @@ package. Everything passed.
 
 The ECO configuration (``signoff/savory_edc_eco1.toml``)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock beside the clone, so nothing was compared)
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 13 s
     PASS  structure    6 of 6 items passed, 49 s

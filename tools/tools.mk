@@ -36,6 +36,21 @@ $(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_SYNTH_RTL) $(SDC_FILES)
 	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(ECO_SYNTH_DIR)/synth.log || true
 	cat $(ECO_SYNTH_DIR)/summary.txt
 
+# Synthesis of ECO 2's patched copy (make eco2-source), with the same script and settings: the
+# reference of the metal-only change and the sign-off's synthesized netlist of revision 0x03
+ECO2_SYNTH_DIR := build/eco2/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
+ECO2_SYNTH_RTL := $(patsubst rtl/%,build/eco2/src/rtl/%,$(RTL_FILES))
+
+$(ECO2_SYNTH_NETLIST): tools/synth.tcl $(ECO2_SYNTH_RTL) $(SDC_FILES)
+	rm -rf $(ECO2_SYNTH_DIR)/stages
+	mkdir -p $(ECO2_SYNTH_DIR)
+	TOP=$(TOP) LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)" RTL_FILES="$(ECO2_SYNTH_RTL)" \
+	SDC_FILE=$(FUNC_SDC) $(GATESYN) tools/synth.tcl $(ECO2_SYNTH_DIR) $(THREADS) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(ECO2_SYNTH_DIR)/synth.log || true
+	cat $(ECO2_SYNTH_DIR)/summary.txt
+
 # Equivalence of the synthesized netlist with the RTL. The checker refuses
 # paths through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.

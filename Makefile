@@ -140,5 +140,6 @@ signoff-selftests:
 	  fill-selftest
 
 include eco/eco.mk
+include eco2/eco2.mk
 include flow/eco1.mk
 include flow/filled.mk

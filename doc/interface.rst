@@ -189,8 +189,8 @@ ignore writes, and writes to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 31:16 = 0x5EDC, 15:8 = LANES, 7:0 = revision 0x02
-     - 0x5EDC0402
+     - 31:16 = 0x5EDC, 15:8 = LANES, 7:0 = revision 0x03
+     - 0x5EDC0403
    * - 0x01
      - CTRL
      - RW
@@ -204,7 +204,7 @@ ignore writes, and writes to read-only registers are ignored.
    * - 0x03
      - ERROR
      - RW1C
-     - 0 CAPACITY; 1 FORMAT; 2 BAND; 3 MODE
+     - 0 CAPACITY; 1 FORMAT; 2 BAND; 3 MODE; 4 NOSEG
      - 0
    * - 0x04
      - THRESHOLD
@@ -261,9 +261,7 @@ RESULT_COUNT, and RESULT_COUNT is then at least their sum plus the passed
 records counted so far. A record with no segment (extra
 material or a particle) has pass 0 but is counted only in NOSEG_COUNT.
 
-Revision 0x01 (release 1.1) read 0x5EDC0401 at ID, counted every record
-with pass 0 in FAIL_COUNT, no-segment records included, and read 0 at
-address 0x0C. The host tells the revisions apart by ID bits 7:0. BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
+BIST_FAIL bits: 0 .. 3 line buffers 0 .. 3,
 4 and 5 edge queue macros 0 and 1, 6 directory, 7 .. 10 segment banks 0 .. 3,
 11 tolerance table. BIST_DONE rises when a march ends, and BIST_PASS is 1
 when no bit of BIST_FAIL is set. Both clear when BIST is entered again, and on
@@ -271,7 +269,11 @@ a core reset. A macro with one faulty cell sets its own BIST_FAIL bit and no
 other. No macro is read and written in the same cycle, in BIST or in
 operation, although the macros would allow it.
 
-ERROR bits are set by the events below and cleared by writing 1.
+ERROR bits are set by the events below and cleared by writing 1. Writing 0
+leaves a bit as it is, so a write to one bit leaves the others alone. A
+core reset clears every bit. A register-side reset resets only the host
+side of the register port and leaves ERROR as it is, and COUNT_CLEAR leaves
+it too.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,16 @@ ERROR bits are set by the events below and cleared by writing 1.
      - a tolerance word of a load has a band wider than 16 R
    * - MODE
      - inspect was requested without a complete load
+   * - NOSEG
+     - a result record with no segment 1 was sent (no other record sets it)
+
+NOSEG follows the same event as NOSEG_COUNT. A record's count event is the
+``clk`` cycle at whose end the record moves, with ``res_valid`` and
+``res_ready`` both high. At that edge a no-segment record loads the event
+register (``event_seen[4]``), and one ``clk`` edge later NOSEG_COUNT adds
+one and NOSEG is set, both from that register. For example, a record that
+moves at edge 10 sets NOSEG at edge 11. A write of 1 to bit 4 performed in
+the cycle that ends at edge 10 or 11 then leaves NOSEG set after edge 11.
 
 Where requests meet
 -------------------
@@ -313,8 +325,19 @@ Where requests meet
        after the edge that moves it), so a clear performed by the core in
        that cycle drops the event too. The event is then missing from every
        counter that it would have reached, RESULT_COUNT included.
+   * - COUNT_CLEAR performed by the core in the cycle at whose end a
+       no-segment record moves
+     - The clear zeroes the event register at the edge that moves the
+       record, so the record sets neither NOSEG_COUNT nor NOSEG.
+   * - COUNT_CLEAR performed by the core in the cycle after a no-segment
+       record moves, at the edge at which NOSEG_COUNT would add one
+     - NOSEG_COUNT reads 0 afterwards, but NOSEG is set.
+   * - No-segment record that moves one edge after a COUNT_CLEAR, or later
+     - The record is counted in NOSEG_COUNT and sets NOSEG.
    * - ERROR written with 1 in the cycle that sets the same bit
-     - The bit stays set.
+     - The bit stays set. For NOSEG this is the cycle in which the event
+       register holds the record's event, the one after the cycle in which
+       the record moves.
    * - Core reset during a register read or write
      - The access is performed again after the reset; ``reg_ack`` rises
        once, after it. A read returns the value after reset.
@@ -323,3 +346,27 @@ Where requests meet
        all; the host repeats it.
    * - Access in the first cycle after either reset ends
      - Performed normally.
+
+Revisions
+---------
+
+The host tells the revisions apart by ID bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Change
+   * - 0x01
+     - 1.0 and 1.1
+     - First revision. FAIL_COUNT counts every record with pass 0,
+       no-segment records included, and address 0x0C reads 0.
+   * - 0x02
+     - 1.2 and 1.3
+     - NOSEG_COUNT at 0x0C, and FAIL_COUNT leaves out the no-segment
+       records. ERROR bit 4 reads 0.
+   * - 0x03
+     - 1.4
+     - ERROR bit 4, NOSEG. A metal-only change of the filled layout of
+       release 1.3, with nothing else changed.

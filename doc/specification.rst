@@ -742,8 +742,9 @@ The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
 register that the first full sign-off run (F1) asked for. The outline was
 fixed at the same time (see Floorplan). A later change to the RTL needs a
 reason from a report, a review or a failing test. The files in ``rtl/``
-stay as frozen, and revision 0x02 changes them only through the patches of
-ECO 1 (see the next section).
+stay as frozen. Revision 0x02 changes them only through the patches of
+ECO 1, and revision 0x03 through those of ECO 2 on top of them (see the next
+two sections). The current revision is 0x03.
 
 Revision 0x02 (ECO 1)
 ---------------------
@@ -809,3 +810,54 @@ outputs open. The spare flops stay off the clock tree and out of the scan
 chains, so that a fix can take one anywhere, and the project's chain checks
 leave out cells of the spare prefix by name. Unchanged cells keep their places, and only the changed nets
 are routed again.
+
+Revision 0x03 (ECO 2)
+---------------------
+
+Revision 0x03 (release 1.4) adds one flag, NOSEG at ERROR bit 4. It is set
+by a result record with no segment 1, the record that NOSEG_COUNT counts,
+and by no other record. Like the other ERROR bits it is cleared by writing 1
+and by a core reset, and it is kept through a register-side reset and a
+COUNT_CLEAR. The interface specification gives its rules and their timing
+("Registers" and "Where requests meet"). Every other register, the result record, every port, pin, clock, mode
+and macro stay as in revision 0x02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 0x02
+     - Revision 0x03
+   * - ID (0x00)
+     - 0x5EDC0402
+     - 0x5EDC0403
+   * - ERROR (0x03)
+     - bits 3:0, bit 4 reads 0
+     - bit 4 NOSEG, set by a no-segment record, write 1 to clear
+
+In the RTL, NOSEG is one flop beside the error flags in the control
+registers, reset by the core reset. It is set from ECO 1's event register,
+the bit ``event_seen[4]`` that NOSEG_COUNT counts, and a write of 1 to
+ERROR bit 4 clears it unless the event bit is high in the same cycle::
+
+    noseg <= (noseg && !(write_error && acc_wdata[4])) || event_seen[4]
+
+A no-segment record therefore sets NOSEG one edge after the edge that moves
+it, at the edge at which NOSEG_COUNT adds one. A COUNT_CLEAR that zeroes the
+event register at the edge that moves the record keeps the record out of
+both. A clear one edge later zeroes the count, but NOSEG is set.
+
+We take the registered event because it is cheap for a metal-only change.
+The event before that register (``res_valid && res_ready && res_data[54]``)
+lies on the results port's ready path from ``res_ready``, and the results
+are the tightest port of the filled block, with +0.554 ns of setup slack
+left at the slow corner when the fill is extracted as grounded metal (run
+R4). A metal-only change can't resize the cells on that path.
+
+The change is made as a metal-only ECO on the filled layout of release 1.3,
+with the flop and gates taken from the spare cells that ECO 1 placed. The same
+revision moves the bin lookup's ``first_row_latency`` assertion from
+``$past`` onto a three-deep history of issued points that the block's reset
+clears, because the search clock stops during a reset and ``$past`` would
+carry a point issued before it into the cycles after it. That is
+verification code and adds no logic.

@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1,6 +1,8 @@
 # Worst setup and hold slack through every net of an ECO, on extracted wires
 
-source [file join [file dirname [info script]] signoff_session.tcl]
+# The sign-off run's session unless TIMING_SESSION names another (layout_session.tcl)
+set session [expr { [info exists ::env(TIMING_SESSION)] ? $::env(TIMING_SESSION) : "signoff_session.tcl" }]
+source [file join [file dirname [info script]] $session]
 
 proc slack_of {pin side} {
   set slack [get_property $pin slack_$side]

@@ -1,6 +1,8 @@
 # One path, stage by stage with its clocks, and the loads of the nets along it
 
-source [file join [file dirname [info script]] signoff_session.tcl]
+# The sign-off run's session unless TIMING_SESSION names another (layout_session.tcl)
+set session [expr { [info exists ::env(TIMING_SESSION)] ? $::env(TIMING_SESSION) : "signoff_session.tcl" }]
+source [file join [file dirname [info script]] $session]
 
 set path_delay $::env(PATH_DELAY)
 set path [lindex [find_timing_paths -path_delay $path_delay -from [get_pins $::env(PATH_FROM)] \

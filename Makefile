@@ -143,3 +143,6 @@ include eco/eco.mk
 include eco2/eco2.mk
 include flow/eco1.mk
 include flow/filled.mk
+include flow/hold_paths.mk
+include flow/eco2.mk
+include flow/eco2_layout.mk

@@ -4,6 +4,9 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
+# The router's own commands for the layout scripts that need them (ECO 2)
+ROUTER_EXTRAS := $(abspath tools/router_extras.tcl)
+export ROUTER_EXTRAS
 
 # Synthesis
 SYNTH_DIR := build/synth

@@ -5,6 +5,7 @@ foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO2_SPLICED_DEF)
+source $::env(ROUTER_EXTRAS)
 set_thread_count $::env(ECO2_THREADS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -61,9 +62,9 @@ puts "Fill shapes: [llength $fills]"
 
 # The route's own check and the wiring check. Only the notch ports' markers of the release
 # may stay.
-detailed_route -check_only -output_drc $::env(ECO2_OUT_DIR)/check_drc.rpt
+route_check $::env(ECO2_OUT_DIR)/check_drc.rpt
 set markers [llength [regexp -all -inline {violation type} [read [open $::env(ECO2_OUT_DIR)/check_drc.rpt]]]]
-set faults [check_wiring -verbose]
+set faults [wiring_fault_count]
 puts "Route check: $markers markers, $faults wiring faults"
 if { $markers > $::env(ECO2_RELEASE_MARKERS) || $faults != 0 } {
   error "the ECO layout has markers or wiring faults beyond those of the release"

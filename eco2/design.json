@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

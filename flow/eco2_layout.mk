@@ -140,3 +140,27 @@ eco2-layout: fill-layout
 	mkdir -p $(ECO2_BUILD)/src
 	$(MAKE) --no-print-directory eco2-source
 	@ls -l $(ECO2_FINAL_FILES) $(ECO2_FINAL)/$(TOP).gds
+
+# Fill and density checks of release 1.3 on the ECO 2 GDS: one prBoundary, all fill in the top
+# cell, the keep-outs, and every density rule over each window's part in the L
+ECO2_FILL_CHECKS := $(ECO2_BUILD)/checks
+
+$(ECO2_FILL_CHECKS)/fill_check.txt: $(ECO2_FINAL)/$(TOP).gds flow/filled/fill_check.py
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) flow/filled/fill_check.py --gds $< $(FILL_CHECK_ARGS) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+$(ECO2_FILL_CHECKS)/density/%.csv: $(ECO2_FINAL)/$(TOP).gds flow/filled/density_map.py
+	mkdir -p $(@D)
+	$(call DENSITY_MEASURE,$<,$*,$@.tmp) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO2_FILL_CHECKS)/density_check.txt: $(foreach layer,$(DENSITY_LAYERS),$(ECO2_FILL_CHECKS)/density/$(layer).csv)
+	$(KLAYOUT_PYTHON) flow/filled/density_map.py check --tiles $(ECO2_FILL_CHECKS)/density --die $(FILLED_DIE) \
+	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+.PHONY: eco2-fill-checks
+eco2-fill-checks: $(ECO2_FILL_CHECKS)/fill_check.txt $(ECO2_FILL_CHECKS)/density_check.txt

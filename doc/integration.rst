@@ -45,6 +45,32 @@ drawn from the layout (GDS, Liberty, netlists, SPEF, SDC, grid description,
 IR maps) are built again from the ECO layout and must replace those of
 revision 0x01.
 
+Revision 0x03
+-------------
+
+Revision 0x03 (release 1.4) is ECO 2, a metal-only change on the filled
+layout of release 1.3. For software, ERROR bit 4 (NOSEG) is set by a result
+record with no segment and cleared by writing 1 or by a core reset, and ID
+reads 0x5EDC0403 (interface specification, "Registers" and "Revisions").
+Nothing else changes for software.
+
+For the chip, ports, pins, outline, supply pins, clocks, modes and the LEF
+stay those of release 1.3. No cell is added, removed, moved or resized: the
+logic uses spare cells of clusters 5 and 6, and the NOSEG flop joins scan
+chain 0, which grows from 853 to 854 flops. The base layers and their fill
+stay, and six masks change against release 1.3: Via1, Metal2, Via2,
+Metal3, Via3 and Metal4 (Metal2 and Metal3 with their fill in a window of
+180 by 130 um over the two clusters). Cont, Metal1, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, the Activ fill and the prBoundary are
+unchanged, which an XOR of the two GDS files per layer and datatype shows
+(run K3). The manifest of the set lists the changed masks. The views drawn
+from the layout (GDS, Liberty, netlists, SPEF, SDC, grid description, IR
+maps) are built again from the ECO 2 layout into ``build/eco2/handoff/``
+with ``HANDOFF_SOURCE=eco2`` and replace those of release 1.3. Eight spare
+cells are used (a scan flop, a buffer, an and2 and an or2 of cluster 6, a
+nand2, a mux2, an inverter and a nor2 of cluster 5), and 556 of 564 are
+left, tie cells included (see Spare cells).
+
 Outline and keep-out
 --------------------
 

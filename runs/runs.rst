@@ -325,6 +325,40 @@ macros.
      - 0, extra rules included, but the density windows over the notch
      - not changed
 
+   * - H2
+     - ``a0e4350`` (revision 0x02)
+     - hold of the filled layout's register block with the fill grounded,
+       path by path: the fast-corner loss of point_count[14] into [13] lies
+       in the capture clock branch
+     - +0.431 (fill grounded)
+     - 0
+     - +0.057 (fill grounded)
+     - 0
+     - not changed
+     - not changed
+   * - B4
+     - ``a0e4350`` (revision 0x03)
+     - bench of revision 0x03: NOSEG on every ERROR read, the timed clears,
+       counters preset near the wrap; 25 planted faults caught, coverage
+       98.89% and 97.46%, mutants 29 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not changed
+   * - K3
+     - ``9a72d8a`` (revision 0x03)
+     - ECO 2, metal-only, on the filled layout: 24 nets changed and no
+       cell; masks Via1 to Metal4 changed, every other mask held (GDS XOR);
+       partial sign-off
+     - +0.550 (as drawn)
+     - 0
+     - +0.079 (as drawn)
+     - 0
+     - not run in K3
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 3.49 mV
+
 ``signoff.csv`` holds the figures of F3 for the released configuration,
 those of K2 for the ECO configuration and those of D3 for the filled one, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

@@ -63,6 +63,9 @@ ci-function:
 	  --out build/signoff/ci_eco1_function -j $(THREADS)
 	$(SIGNOFF) run signoff/$(TOP)_filled.toml --only lock,design \
 	  --out build/signoff/ci_filled_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco2-source
+	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only lock,design \
+	  --out build/signoff/ci_eco2_function -j $(THREADS)
 
 ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci
@@ -70,11 +73,12 @@ ci-layout: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
 
 # Sign-off from a clean checkout. The frozen flow rebuilds the released layout, ECO 1 works on
-# its routed database and the fill stage on ECO 1's. Then three branches run side by side: the
-# released layout's runs followed by ECO 1's, the filled layout's runs, and the filled layout's
-# hand-off set with the project's own checks. Two sign-off runs at a time leave room in memory
-# for a release run beside them (four at once ran out of 48 GB). The IR maps, current density
-# and manifest of the filled set need its sign-off run, so they come last.
+# its routed database, the fill stage on ECO 1's and ECO 2 on the filled one. Then three branches
+# run side by side: the released layout's runs followed by ECO 1's, the filled layout's runs
+# followed by ECO 2's, and the hand-off sets of the filled layout and of ECO 2 with the project's
+# own checks. Two sign-off runs at a time leave room in memory for a release run beside them
+# (four at once ran out of 48 GB). The IR maps, current density and manifest of each set need
+# its sign-off run, so they come last.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RECORD ?=
 ECO_SOURCE = HANDOFF_SOURCE=$(ECO_NAME)
@@ -92,14 +96,17 @@ signoff: synth
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory fill-layout
+	$(MAKE) --no-print-directory eco2-layout
+	$(MAKE) --no-print-directory $(ECO2_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/handoff/$(TOP).lef
 	$(MAKE) --no-print-directory $(ECO_SOURCE) $(abspath build/$(ECO_NAME)/handoff)/$(TOP).lef
-	$(MAKE) --no-print-directory -j 3 signoff-frozen-eco signoff-filled-runs signoff-filled-set
+	$(MAKE) --no-print-directory -j 3 signoff-frozen-eco signoff-filled-eco2-runs signoff-filled-eco2-sets
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) em-report
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) handoff-package
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) ir-report-selftest em-report-selftest path-excerpt-selftest \
 	  PATHS_RUN=$(FILLED_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-eco2-package
 
 signoff-frozen:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_THREADS)
@@ -139,6 +146,49 @@ signoff-selftests:
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest \
 	  fill-selftest
 
+# Release 1.4: the ECO 2 layout's hand-off set, its timing on both parasitics beside release 1.3's
+# filled layout, the XOR against release 1.3, the floorplan, scan, reset and BIST checks on its
+# netlist and their self-tests, then the IR maps, current density and manifest, which need its
+# sign-off run. The timing tables read release 1.3's fill timing, which signoff-filled-set writes,
+# so this target follows it. The set reads ECO 2's chain file and fill copy as eco2-layout left
+# them, and -o keeps make from routing the ECO again on their dates.
+ECO2_SOURCE = HANDOFF_SOURCE=$(ECO2_NAME) -o $(ECO2_CHAIN_FILE) -o $(ECO2_FILL_NET_DEF)
+ECO2_SIGNOFF_OUT = build/signoff/$(TOP)_$(ECO2_NAME)
+ECO2_FILLED_SPEFS = $(foreach corner,$(LAYOUT_CORNERS),$(abspath $(ECO2_BUILD)/handoff)/$(TOP)_$(corner)_filled.spef)
+
+.PHONY: signoff-eco2-set signoff-eco2-runs signoff-eco2-package signoff-filled-eco2-runs signoff-filled-eco2-sets
+signoff-eco2-set:
+	$(MAKE) --no-print-directory -j 2 $(ECO2_SOURCE) timing clock-skew $(ECO2_FILLED_SPEFS)
+	$(MAKE) --no-print-directory -j 4 $(ECO2_SOURCE) handoff
+	$(MAKE) --no-print-directory -j 2 $(ECO2_SOURCE) fill-timing
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) fill-timing-tables model-compare
+	$(MAKE) --no-print-directory eco2-xor ECO2_MASKS="Via1 Metal2 Via2 Metal3 Via3 Metal4"
+	$(MAKE) --no-print-directory eco2-fill-checks eco2-net-table
+	$(MAKE) --no-print-directory eco2-floorplan eco2-checks
+	$(MAKE) --no-print-directory eco2-floorplan-selftest eco2-checks-selftest eco2-xor-selftest eco2-net-table-selftest
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
+
+signoff-eco2-runs:
+	$(SIGNOFF) run signoff/$(TOP)_$(ECO2_NAME).toml $(SIGNOFF_RECORD) --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_$(ECO2_NAME)_sustained.toml --only bench,power,ir,frozen,goals \
+	  --out $(ECO2_SIGNOFF_OUT)_sustained -j $(SIGNOFF_THREADS)
+
+signoff-eco2-package:
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) em-report
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) handoff-package HANDOFF_REVISION=0x03
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) ir-report-selftest em-report-selftest path-excerpt-selftest \
+	  PATHS_RUN=$(ECO2_SIGNOFF_OUT)
+
+# The filled layout's runs, then ECO 2's; the filled set, then ECO 2's, which reads its fill timing
+signoff-filled-eco2-runs:
+	$(MAKE) --no-print-directory signoff-filled-runs
+	$(MAKE) --no-print-directory signoff-eco2-runs
+
+signoff-filled-eco2-sets:
+	$(MAKE) --no-print-directory signoff-filled-set
+	$(MAKE) --no-print-directory signoff-eco2-set
+
 include eco/eco.mk
 include eco2/eco2.mk
 include flow/eco1.mk
@@ -146,3 +196,4 @@ include flow/filled.mk
 include flow/hold_paths.mk
 include flow/eco2.mk
 include flow/eco2_layout.mk
+include flow/eco2_nets.mk

@@ -1,4 +1,5 @@
-# ECO 2's GDS held against the filled GDS of release 1.3, mask by mask
+# ECO 2 checks: the GDS held against the filled GDS of release 1.3 mask by mask, the floorplan
+# rules, and the scan, reset and BIST checks on its netlist
 
 ECO2_GDS ?= build/eco2/final/$(TOP).gds
 ECO2_MASKS ?= Via1 Metal2 Via2 Metal3
@@ -32,3 +33,87 @@ eco2-xor-selftest:
 	grep -E '^Activ.filler +1/22 .* changed$$' $(ECO2_XOR_SELFTEST)/xor.txt
 	grep '^XOR FAIL Activ.filler 1/22 differ and are not allowed' $(ECO2_XOR_SELFTEST)/xor.txt
 	@echo "ok   XOR fails on the filled GDS with one Activ fill square moved"
+
+# Scan chains of ECO 2: the NOSEG flop (spare_6_sg13g2_sdfrbpq_1) sits in chain 0, so the patterns
+# of the unchained spare flops match every other cluster's flop and not cluster 6's
+ECO2_UNCHAINED := --unchained 'spare_[!6]_*' --unchained 'spare_[0-9][0-9]*'
+HANDOFF_UNCHAINED_eco2 = $(ECO2_UNCHAINED)
+
+# The hand-off set of ECO 2 is filled and its manifest lists the masks that the XOR found changed
+MANIFEST_OPTIONS_eco2 = --xor "release 1.3=$(ECO2_CHECKS)/xor.txt"
+EM_FROZEN_START_eco2 := build/filled/final/$(TOP).def
+
+# The checks read ECO 2's DEF and chain file as they stand. They name neither as a prerequisite,
+# because the layout's stages go by file dates and a checkout would otherwise route it again.
+ECO2_CHECK_DEF := build/eco2/final/$(TOP).def
+ECO2_CHECK_ARGS = CHECK_BUILD=$(ECO2_CHECKS) CHECK_DEF=$(ECO2_CHECK_DEF) CHECK_CHAIN_FILE=$(ECO2_CHAIN_FILE) \
+  CHECK_RTL_FILES="$(ECO2_RTL_FILES)" CHECK_REVISION=3 CHECK_SCAN_ARGS="$(ECO2_UNCHAINED)"
+
+.PHONY: eco2-checks eco2-checks-selftest eco2-floorplan eco2-floorplan-selftest
+
+# Floorplan rules of the release on the ECO 2 layout, with the chained NOSEG flop traced in chain 0
+eco2-floorplan:
+	mkdir -p $(ECO2_CHECKS)
+	$(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) $(ECO2_UNCHAINED) $(ECO2_CHECK_DEF) \
+	  > $(ECO2_CHECKS)/floorplan_check.log 2>&1 || { cat $(ECO2_CHECKS)/floorplan_check.log; exit 1; }
+	grep -E '^PASS (utilization|scan chains)|^check_floorplan' $(ECO2_CHECKS)/floorplan_check.log
+
+# With release 1.3's spare pattern the same check must fail on the NOSEG flop, which is chained now,
+# and without any pattern on the other spare flops
+eco2-floorplan-selftest:
+	mkdir -p $(ECO2_CHECKS)/floorplan_selftest
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) --unchained 'spare_*' $(ECO2_CHECK_DEF) \
+	  > $(ECO2_CHECKS)/floorplan_selftest/spare_pattern.log 2>&1
+	grep -E '1 flops of --unchained are in a chain, such as spare_6_sg13g2_sdfrbpq_1$$' \
+	  $(ECO2_CHECKS)/floorplan_selftest/spare_pattern.log
+	@echo "ok   floorplan check fails on the chained NOSEG flop under the pattern spare_*"
+	! $(FLOW_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_ARGS) $(ECO2_CHECK_DEF) \
+	  > $(ECO2_CHECKS)/floorplan_selftest/no_pattern.log 2>&1
+	grep -qE '46 flops are in no chain, such as spare_' $(ECO2_CHECKS)/floorplan_selftest/no_pattern.log
+	@echo "ok   floorplan check fails on the other 46 spare flops without a pattern"
+
+# The project's scan shift, reset and BIST checks on the ECO 2 netlist, chains and RTL at revision 0x03
+eco2-checks:
+	$(MAKE) --no-print-directory checks $(ECO2_CHECK_ARGS)
+
+# The checks' own tests on the ECO 2 netlist, the chain check with release 1.3's spare pattern, and
+# the ID check on release 1.3's filled netlist, which must fail against revision 0x03
+eco2-checks-selftest:
+	$(MAKE) --no-print-directory checks-selftest $(ECO2_CHECK_ARGS)
+	! $(FLOW_PYTHON) checks/scan_chains.py --unchained 'spare_*' $(ECO2_CHAIN_FILE) $(ECO2_CHECKS)/netlist/$(TOP).v \
+	  > $(ECO2_CHECKS)/selftest/spare_pattern.log 2>&1
+	grep -E '^1 flops of --unchained are in a chain, for example spare_6_sg13g2_sdfrbpq_1$$' \
+	  $(ECO2_CHECKS)/selftest/spare_pattern.log
+	@echo "ok   chain check fails on the chained NOSEG flop under the pattern spare_*"
+	! $(MAKE) --no-print-directory check-bist CHECK_BUILD=$(ECO2_BUILD)/checks_filled CHECK_DEF=$(FILLED_FINAL)/$(TOP).def \
+	  CHECK_REVISION=3 > $(ECO2_BUILD)/checks_filled.log 2>&1
+	grep 'BIST FAIL: ID reads 0x5edc0402, expected 0x5edc0403' $(ECO2_BUILD)/checks_filled/bist_netlist/bist.log
+	@echo "ok   check-bist fails on release 1.3's filled netlist against revision 0x03"
+
+# The manifest must stop on an XOR report that failed, and on one that compared another GDS than
+# the one handed off
+ifeq ($(HANDOFF_SOURCE),$(ECO2_NAME))
+MANIFEST_XOR_DAMAGED := $(HANDOFF_OUT)/manifest_xor_damaged
+MANIFEST_XOR = $(KLAYOUT_PYTHON) flow/handoff_readback.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
+  --source-def $(HANDOFF_DEF) --id-rtl $(HANDOFF_RTL)/control_regs.sv --reference-lef $(FROZEN_HANDOFF)/$(TOP).lef \
+  $(MANIFEST_OPTIONS) --xor "release 1.3=$(MANIFEST_XOR_DAMAGED)/$(1).txt" --out $(MANIFEST_XOR_DAMAGED)/MANIFEST.txt \
+  > $(MANIFEST_XOR_DAMAGED)/$(1).log 2>&1
+
+.PHONY: manifest-xor-selftest
+manifest-xor-selftest: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef
+	rm -rf $(MANIFEST_XOR_DAMAGED)
+	mkdir -p $(MANIFEST_XOR_DAMAGED)
+	grep -q '^XOR PASS' $(ECO2_CHECKS)/xor.txt
+	sed 's/^XOR PASS .*/XOR FAIL Metal5.drawing 67\/0 differ and are not allowed/' $(ECO2_CHECKS)/xor.txt \
+	  > $(MANIFEST_XOR_DAMAGED)/failed.txt
+	! $(call MANIFEST_XOR,failed)
+	grep 'the XOR against release 1.3 did not pass: XOR FAIL Metal5' $(MANIFEST_XOR_DAMAGED)/failed.log
+	@echo "ok   manifest stops on an XOR report that failed"
+	sed 's#^second: .*#second: $(ECO2_REFERENCE_GDS) (top cell $(TOP))#' $(ECO2_CHECKS)/xor.txt \
+	  > $(MANIFEST_XOR_DAMAGED)/other_gds.txt
+	! $(call MANIFEST_XOR,other_gds)
+	grep 'which is not the GDS handed off' $(MANIFEST_XOR_DAMAGED)/other_gds.log
+	test ! -e $(MANIFEST_XOR_DAMAGED)/MANIFEST.txt
+	@echo "ok   manifest stops on an XOR report of release 1.3's GDS against itself"
+handoff-selftest: manifest-xor-selftest
+endif

@@ -11,18 +11,29 @@ FILL_VARIANTS := unfilled filled
 FILL_AREAS := {0 0 3152 788} {0 788 1576 1576}
 NOTCH_BOX := 1576 788 3152 1576
 
-# The filled layout holds its own fill. Its fill stage writes the copy with that fill as a grounded
-# net and counts the shapes in its log, so the router adds no second fill, and the study's checks of
-# a router-filled copy against the release do not apply. Its timing is held at every corner to the
-# database that the fill stage started from.
-OWN_FILL_SOURCE := filled
-OWN_FILL_REFERENCE := eco1
-ifeq ($(HANDOFF_SOURCE),$(OWN_FILL_SOURCE))
+# Layouts that hold their own fill. The fill stage of each writes the copy with that fill as a
+# grounded net and counts the shapes in its log, so the router adds no second fill, and the study's
+# checks of a router-filled copy against the release do not apply. The filled layout's timing is
+# held at every corner to the database that its fill stage started from. ECO 2 was routed on the
+# filled layout and has no database before its fill, so its tables set it beside release 1.3's
+# filled layout by the same rule and hold no figure to be equal.
+OWN_FILL_SOURCES := filled eco2
+own_fill_log_filled := fill.log
+own_fill_log_eco2 := refill.log
+own_fill_reference_filled := eco1
+own_fill_release_eco2 := filled
+own_fill_release_name_eco2 := release 1.3
+ifneq ($(filter $(HANDOFF_SOURCE),$(OWN_FILL_SOURCES)),)
 OWN_FILL := yes
+OWN_FILL_REFERENCE := $(own_fill_reference_$(HANDOFF_SOURCE))
+OWN_FILL_RELEASE := $(own_fill_release_$(HANDOFF_SOURCE))
+OWN_FILL_RELEASE_NAME := $(own_fill_release_name_$(HANDOFF_SOURCE))
+OWN_FILL_PREVIOUS := $(or $(OWN_FILL_REFERENCE),$(OWN_FILL_RELEASE))
 FILL_NET_DEF := $(abspath build/$(HANDOFF_SOURCE)/layout/$(TOP)_fill_net.def)
-FILL_LOG := $(abspath build/$(HANDOFF_SOURCE)/layout/fill.log)
+FILL_LOG := $(abspath build/$(HANDOFF_SOURCE)/layout/$(own_fill_log_$(HANDOFF_SOURCE)))
 FILL_CORNERS := $(LAYOUT_CORNERS)
-MANIFEST_OPTIONS := --filled --previous-lef "$(OWN_FILL_REFERENCE) set=$(abspath build/$(OWN_FILL_REFERENCE)/handoff)/$(TOP).lef"
+MANIFEST_OPTIONS = --filled $(MANIFEST_OPTIONS_$(HANDOFF_SOURCE)) --previous-lef \
+  "$(or $(OWN_FILL_RELEASE_NAME),$(OWN_FILL_PREVIOUS)) set=$(abspath build/$(OWN_FILL_PREVIOUS)/handoff)/$(TOP).lef"
 else
 OWN_FILL :=
 FILLED_DEF := $(FILL_DIR)/$(TOP)_filled.def
@@ -202,6 +213,7 @@ fill-study fill-density:
 	@echo "$@ holds a copy filled by the router to the release, but the $(HANDOFF_SOURCE) layout holds its own fill: make fill-timing-tables"
 	@exit 1
 
+ifneq ($(OWN_FILL_REFERENCE),)
 # Interface slack of the database before the fill, with the parasitics of its own hand-off set
 fill_def_reference := $(abspath build/$(OWN_FILL_REFERENCE)/final/$(TOP).def)
 fill_spef_reference = $(abspath build/$(OWN_FILL_REFERENCE)/handoff)/$(TOP)_$(1).spef
@@ -223,24 +235,38 @@ $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_MODES),$(eval $(call fill
 
 FILL_REFERENCE_INTERFACES := $(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_MODES),$(FILL_DIR)/reference/interfaces_$(mode)_$(corner).txt))
 fill-timing: $(FILL_REFERENCE_INTERFACES)
+FILL_TABLE_INPUTS := $(FILL_REFERENCE_INTERFACES) $(FILL_REFERENCE_TIMING)
+FILL_TABLE_REFERENCE := --reference $(FILL_REFERENCE_WORK)
+else
+# The previous release's filled layout, as its own fill timing left it: both variants per mode and corner
+FILL_RELEASE_STUDY := $(abspath build/$(OWN_FILL_RELEASE)/fill)
+FILL_RELEASE_FILES := $(foreach variant,$(FILL_VARIANTS),$(foreach corner,$(FILL_CORNERS),$(foreach mode,$(FILL_MODES), \
+  $(FILL_RELEASE_STUDY)/$(variant)/timing_$(mode)_$(corner).rpt $(FILL_RELEASE_STUDY)/$(variant)/interfaces_$(mode)_$(corner).txt)))
 
-# Before and after per mode and corner, named by the commit that the tree was at. The tables stop
-# unless the filled layout as drawn times exactly as the database before the fill.
+$(FILL_RELEASE_FILES):
+	@echo "$@ is missing: make fill-timing HANDOFF_SOURCE=$(OWN_FILL_RELEASE) writes it"
+	@exit 1
+
+FILL_TABLE_INPUTS := $(FILL_RELEASE_FILES)
+FILL_TABLE_REFERENCE := --release $(FILL_RELEASE_STUDY) --release-name "$(OWN_FILL_RELEASE_NAME)"
+endif
+
+# Before and after per mode and corner, named by the commit that the tree was at. Against a database
+# before the fill, the tables stop unless the layout as drawn times exactly as that database.
 fill-timing-tables: $(FILL_DIR)/fill_timing.rst
 	cat $<
 
-$(FILL_DIR)/fill_timing.rst: $(FILL_TIMING_FILES) $(FILL_REFERENCE_INTERFACES) $(FILL_REFERENCE_TIMING) $(FILL_DIR)/wires.txt \
+$(FILL_DIR)/fill_timing.rst: $(FILL_TIMING_FILES) $(FILL_TABLE_INPUTS) $(FILL_DIR)/wires.txt \
     $(FILL_DIR)/capacitance.rst flow/fill_tables.py
-	$(FLOW_PYTHON) flow/fill_tables.py timing --study $(FILL_DIR) --reference $(FILL_REFERENCE_WORK) \
+	$(FLOW_PYTHON) flow/fill_tables.py timing --study $(FILL_DIR) $(FILL_TABLE_REFERENCE) \
 	  --corners $(FILL_CORNERS) --modes $(FILL_MODES) --commit $$(git rev-parse --short HEAD) \
 	  --target "fill-timing-tables HANDOFF_SOURCE=$(HANDOFF_SOURCE)" --wires $(FILL_DIR)/wires.txt --out $@.tmp
 	mv $@.tmp $@
 
 # The capacitance check must fail on the drawn parasitics given as the filled ones, the wire count
 # check on the drawn extraction given as the filled one and on damaged logs, and the tables on a
-# drawn variant that differs from the database before the fill
-fill-selftest: $(FILL_DIR)/wires.txt $(FILL_DIR)/capacitance.rst $(FILL_TIMING_FILES) $(FILL_REFERENCE_INTERFACES) \
-    $(FILL_REFERENCE_TIMING)
+# drawn variant that differs from the database before the fill, or on a release without one report
+fill-selftest: $(FILL_DIR)/wires.txt $(FILL_DIR)/capacitance.rst $(FILL_TIMING_FILES) $(FILL_TABLE_INPUTS)
 	rm -rf $(FILL_DIR)/selftest
 	mkdir -p $(FILL_DIR)/selftest
 	! $(call FILL_CAPACITANCE,$(call fill_spef_unfilled,slow),$(FILL_DIR)/selftest/capacitance.rst) \
@@ -248,7 +274,7 @@ fill-selftest: $(FILL_DIR)/wires.txt $(FILL_DIR)/capacitance.rst $(FILL_TIMING_F
 	grep '^FAIL' $(FILL_DIR)/selftest/capacitance.log
 	@echo "ok   capacitance check fails on the drawn parasitics given as the filled ones"
 	$(FLOW_PYTHON) flow/fill_tables.py timing-selftest --study $(FILL_DIR) --fill-log $(FILL_LOG) \
-	  --reference $(FILL_REFERENCE_WORK) --work $(FILL_DIR)/selftest
+	  $(FILL_TABLE_REFERENCE) --work $(FILL_DIR)/selftest
 
 # The manifest must stop on a filled block whose GDS top cell has lost its Activ fill
 MANIFEST_DAMAGED := $(HANDOFF_OUT)/manifest_damaged

@@ -305,8 +305,10 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_NETLIST)
 
 # Scan chains as stitched, held to the hand-off netlist: eight chains on their clocks and every
 # scan flop in one of them. Spare flops (spare_*) are left unchained on purpose and are only counted.
+# A source whose ECO put a spare flop into a chain gives patterns that leave that flop out.
+HANDOFF_UNCHAINED ?= $(or $(HANDOFF_UNCHAINED_$(HANDOFF_SOURCE)),--unchained 'spare_*')
 $(HANDOFF)/$(TOP)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF)/$(TOP).v checks/scan_chains.py
-	$(FLOW_PYTHON) checks/scan_chains.py --unchained 'spare_*' $< $(HANDOFF)/$(TOP).v > /dev/null
+	$(FLOW_PYTHON) checks/scan_chains.py $(HANDOFF_UNCHAINED) $< $(HANDOFF)/$(TOP).v > /dev/null
 	cp $< $@
 
 # Hand-off constraints in plain SDC. A session per mode and corner reads the project's constraints
@@ -460,7 +462,7 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID) $(HANDOFF)/$(TOP)_scan_chai
 	perl -pe 's/^(chain 3 \S+ )(\d+) \{[^}]*\} /$$1 . ($$2 - 1) . " "/e' $(HANDOFF)/$(TOP)_scan_chains.txt \
 	  > $(HANDOFF_DAMAGED)/scan_chains.txt
 	! cmp -s $(HANDOFF)/$(TOP)_scan_chains.txt $(HANDOFF_DAMAGED)/scan_chains.txt
-	! $(FLOW_PYTHON) checks/scan_chains.py --unchained 'spare_*' $(HANDOFF_DAMAGED)/scan_chains.txt $(HANDOFF)/$(TOP).v \
+	! $(FLOW_PYTHON) checks/scan_chains.py $(HANDOFF_UNCHAINED) $(HANDOFF_DAMAGED)/scan_chains.txt $(HANDOFF)/$(TOP).v \
 	  > $(HANDOFF_DAMAGED)/scan_chains.log 2>&1
 	grep -E '^1 scan flops of the netlist are in no chain' $(HANDOFF_DAMAGED)/scan_chains.log
 	@echo "ok   chain check fails on a chain file without the first flop of chain 3"
@@ -583,7 +585,7 @@ layout-picture: $(PLACED_DEF)
 
 # The picture of the hand-off source's layout: make doc/layout.png HANDOFF_SOURCE=eco1. The
 # filled layout's is drawn from its GDS (flow/filled.mk).
-ifneq ($(HANDOFF_SOURCE),filled)
+ifeq ($(filter $(HANDOFF_SOURCE),filled eco2),)
 doc/layout.png: $(HANDOFF_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.py
 	mkdir -p $(HANDOFF_WORK)
 	$(call PICTURE,$(HANDOFF_DEF),$(HANDOFF_WORK)/layout.png,macros,$(if $(HANDOFF_SOURCE),$(HANDOFF_SOURCE)_))

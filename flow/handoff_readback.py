@@ -778,6 +778,36 @@ def lef_identity(args):
     return lines
 
 
+def xor_masks(args):
+    """Masks changed against an earlier release, from an XOR report that passed on the GDS handed off."""
+    label, path = args.xor
+    if not os.path.isfile(path):
+        raise SystemExit(f"{path}: the XOR report against {label} is missing, so the changed masks can't be listed")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    fields = {}
+    for line in lines:
+        key, colon, value = line.partition(":")
+        if colon and key in ("first", "second", "changed"):
+            fields[key] = value.strip()
+    if not lines or not lines[-1].startswith("XOR PASS") or set(fields) != {"first", "second", "changed"}:
+        raise SystemExit(f"{path}: the XOR against {label} did not pass: {lines[-1] if lines else 'empty report'}")
+    first, second = (re.sub(r" \(top cell \S+\)$", "", fields[key]) for key in ("first", "second"))
+    gds = os.path.join(args.handoff, f"{args.top}.gds")
+    if not os.path.isfile(second) or sha256(second) != sha256(gds):
+        raise SystemExit(f"{path}: the XOR against {label} compared {second}, which is not the GDS handed off ({gds})")
+    layers = [] if fields["changed"] == "none" else fields["changed"].split(", ")
+    masks = []
+    for layer in layers:
+        name, _, pair = layer.partition(" ")
+        mask = name.split(".")[0] if name != "-" else pair
+        if mask not in masks:
+            masks.append(mask)
+    return [f"masks changed against {label}: {', '.join(masks) or 'none'} (XOR report {path}, {lines[-1]}, "
+            f"against {first}, sha256 {sha256(first)[:12]})",
+            f"layers changed against {label}: {', '.join(layers) or 'none'}"]
+
+
 # Fill in the GDS top cell: datatype 22 of each layer, and the prBoundary
 FILL_DATATYPE = 22
 FILL_LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126),
@@ -830,6 +860,7 @@ def manifest(args):
     source = f"source database {args.source_def} (sha256 {sha256(args.source_def)[:12]}), {revision(args)}"
     filled, fill = gds_fill(args)
     lef = lef_identity(args)
+    masks = xor_masks(args) if args.xor else []
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
     changed = [line for line in status.splitlines() if not line.startswith("??")]
@@ -865,6 +896,7 @@ def manifest(args):
              source,
              fill,
              *lef,
+             *masks,
              f"sign-off run {os.path.dirname(args.signoff)}, which judged this GDS and the DEF of the grid description",
              f"sign-off verdict {verdict}",
              ""]
@@ -920,6 +952,9 @@ def main():
     listing.add_argument("--previous-lef", dest="previous_lefs", action="append", default=[], type=lambda spec:
                          tuple(spec.split("=", 1)) if "=" in spec else parser.error(f"--previous-lef {spec}: not LABEL=PATH"),
                          help="LABEL=PATH: a further LEF to compare with, such as that of the set before an ECO step")
+    listing.add_argument("--xor", type=lambda spec: tuple(spec.split("=", 1)) if "=" in spec else
+                         parser.error(f"--xor {spec}: not LABEL=PATH"),
+                         help="LABEL=PATH: the XOR report of the GDS against an earlier release, whose changed masks are listed")
     listing.add_argument("--filled", action="store_true",
                          help="the block is handed over filled: stop unless the GDS top cell holds the fill and a prBoundary")
     listing.add_argument("--out", required=True)

@@ -118,6 +118,6 @@ hold-paths-selftest: $(HOLD_DIR)/hold_paths.rst
 	  --corners $(foreach corner,$(LAYOUT_CORNERS),$(HOLD_CORNER_$(corner))) --modes $(HOLD_MODES)
 else
 hold-paths hold-paths-selftest:
-	@echo "$@ compares the filled layout as drawn with its fill grounded: make $@ HANDOFF_SOURCE=$(OWN_FILL_SOURCE)"
+	@echo "$@ compares a layout that holds its own fill as drawn and with its fill grounded: make $@ HANDOFF_SOURCE=NAME, NAME one of $(OWN_FILL_SOURCES)"
 	@exit 1
 endif

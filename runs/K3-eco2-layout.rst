@@ -422,7 +422,18 @@ bench of revision 0x03 was final:
   drawn, skew 0.154 ns.
 * gatesim, power and ir (``eco2_power``): gatesim 24 of 24, 101.19 mW,
   drop 3.49 mV, as for release 1.3.
-* drc and lvs (``eco2_decks``): LVS 13 of 13.
+* drc and lvs (``eco2_decks``): LVS 13 of 13, and drc flagged the six
+  density window rules of release 1.3 and nothing else, on the same windows
+  (7, 7, 7, 7, 6 and 5 of AFil.g2 and M1Fil.h to M5Fil.h).
+
+The full run, recorded (``signoff run signoff/savory_edc_eco2.toml
+--record``, commit ``99c59bd``, 4 threads, 70 minutes, drc 70 of them beside
+other work), passed 29 checks, bench, coverage (lines and branches),
+mutants, gatesim, power, ir, frozen (14 of 14) and goals (9 of 9) among
+them, and failed drc on the same six rules. The ``tool:`` rows for this
+configuration went into ``tb/pending`` while it ran, so it read FAIL where a
+run with them reads OPEN. Its figures are the rows of ``runs/signoff.csv``
+that later runs are held to.
 
 Not checked
 -----------

@@ -39,6 +39,26 @@ savory_edc_eco1,setup_slack_ns,0.555946
 savory_edc_eco1,synth_cells,35416
 savory_edc_eco1,timed_endpoints,30350
 savory_edc_eco1,wire_length_um,2.35056e+06
+savory_edc_eco2,bench_burst_predicted_stall_cycles,4212
+savory_edc_eco2,bench_burst_stall_cycles,4214
+savory_edc_eco2,bench_candidates_per_cycle,3.989
+savory_edc_eco2,bench_pixel_stall_cycles,0
+savory_edc_eco2,bench_window_end_ns,436881
+savory_edc_eco2,bench_window_start_ns,95528.5
+savory_edc_eco2,cell_area_um2,730111
+savory_edc_eco2,core_area_um2,4.86507e+06
+savory_edc_eco2,die_area_um2,4.96755e+06
+savory_edc_eco2,excepted_endpoints,5346
+savory_edc_eco2,exceptions,14
+savory_edc_eco2,hold_slack_ns,0.078785
+savory_edc_eco2,max_delays_ns,8.333
+savory_edc_eco2,multicycles,3
+savory_edc_eco2,period_ns,8.333
+savory_edc_eco2,power_mw,101.194
+savory_edc_eco2,setup_slack_ns,0.549575
+savory_edc_eco2,synth_cells,35371
+savory_edc_eco2,timed_endpoints,30356
+savory_edc_eco2,wire_length_um,2.35118e+06
 savory_edc_filled,bench_burst_predicted_stall_cycles,4212
 savory_edc_filled,bench_burst_stall_cycles,4214
 savory_edc_filled,bench_candidates_per_cycle,3.989

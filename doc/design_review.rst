@@ -376,3 +376,90 @@ below are its faults.
      - The fill check's keep-out, measured on the GDS.
      - closed: metal fill 0.64 um and Activ fill 2.0 um inside the
        outline at the closest, no TopMetal fill (D3, R4)
+
+Release 1.4
+-----------
+
+The plan of revision 0x03 (ERROR bit 4, NOSEG, as a metal-only change on
+release 1.3's filled layout) was read once against the requirements, the
+register map, the register block, revision 0x02's patch, runs K1, D3 and
+H1, and the help of the frozen check. The rows below are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - ER-1
+     - The registered event that counts NOSEG_COUNT
+       (``u_regs.event_seen[4]``) is zeroed by COUNT_CLEAR at the same
+       edge, so a no-segment record moved at the edge of a clear never
+       reaches NOSEG, against "COUNT_CLEAR leaves it alone". The event
+       before the register is on the ``res_ready`` path (+0.554 ns with
+       the fill grounded), which a metal-only change cannot resize.
+     - serious
+     - The specification states the outcome of a record one cycle before,
+       at and after a clear's edge for NOSEG and NOSEG_COUNT, and the RTL
+       patch takes the registered event, as the netlist does.
+     - Bench cases with COUNT_CLEAR one cycle before, at and after a
+       no-segment record; equivalence of the ECO netlist with the patched
+       RTL.
+     - STATUS_ER1
+   * - ER-2
+     - ECO 1 ties every input of a cluster, the flop's scan enable among
+       them, so a spare flop rewired on clock, reset, D, SI and Q still
+       loads D in shift mode and the chain behind it is lost. The chain
+       nearest the counters may be the 83-flop ``reg_clk`` chain.
+     - serious
+     - Scan enable from a ``scan_en`` net with room
+       (``eco1_scan_en_tree_0_3``), the flop spliced into chain 0
+       (``clk``) between two counter flops, never between synchronizer
+       stages, and out of the scan check's spare exemption.
+     - The scan shift simulation of every chain on the ECO netlist, with
+       chain 0 at 854 flops.
+     - STATUS_ER2
+   * - ER-3
+     - The free leaves near the spare clusters may be SRAM clock nets,
+       clocked up to 0.4 ns early, and an early launch into a short scan
+       hop removes its hold with no cell to add delay. A distant flop
+       leaf's long branch delays its other sinks and moves skew.
+     - serious
+     - A flop leaf chosen by arrival within that of the chain neighbours
+       and the registers that the flop talks to at three corners (leaf
+       54, K3); the flop of cluster 6 beside it, with the read logic
+       carried to it on a spare buffer.
+     - The ECO plan's arrival table; hold of the new hops and skew at
+       three corners after the ECO.
+     - STATUS_ER3
+   * - ER-4
+     - ECO 1's script destroys and reroutes every net whose pins change,
+       and the router moves neighbours (1,578 nets for 1,086 changed).
+       In ECO 2 that would change Metal5 and could push fast-corner hops
+       below zero with no cell to mend them.
+     - serious
+     - A scratch route with every start wire fixed, a tapped net's old
+       wiring kept element for element with only a branch added, and
+       every changed net predicted and measured at three corners, drawn
+       and with the fill grounded.
+     - The GDS XOR per layer against release 1.3; the DEF comparison net
+       by net; predicted against measured slack per changed net.
+     - STATUS_ER4
+   * - ER-5
+     - The frozen check reads the metal fill as one net, so the refill on
+       the changed masks fails ``base_layers`` unless ``layers`` allows
+       those masks, and the help leaves open what ``layers`` names.
+       Activ fill and the prBoundary are in the GDS only.
+     - serious
+     - ``layers`` settled on two damaged copies: it lists the layers that
+       must not change. The configurations list Cont, Via4, Metal5 and
+       the grid's layers above, and an XOR of the 1.4 GDS against 1.3's,
+       per layer and datatype, holds every other mask, Activ fill and
+       prBoundary included.
+     - The two damaged copies' frozen runs; the XOR check, seen to fail
+       once on a copy with one Activ fill square moved.
+     - STATUS_ER5

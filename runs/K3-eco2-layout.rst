@@ -427,7 +427,7 @@ bench of revision 0x03 was final:
   (7, 7, 7, 7, 6 and 5 of AFil.g2 and M1Fil.h to M5Fil.h).
 
 The full run, recorded (``signoff run signoff/savory_edc_eco2.toml
---record``, commit ``99c59bd``, 4 threads, 70 minutes, drc 70 of them beside
+--record``, commit ``99c59bd``, 4 threads, 70 minutes, drc the longest at 70, beside
 other work), passed 29 checks, bench, coverage (lines and branches),
 mutants, gatesim, power, ir, frozen (14 of 14) and goals (9 of 9) among
 them, and failed drc on the same six rules. The ``tool:`` rows for this

@@ -409,7 +409,10 @@ H1, and the help of the frozen check. The rows below are its faults.
      - Bench cases with COUNT_CLEAR one cycle before, at and after a
        no-segment record; equivalence of the ECO netlist with the patched
        RTL.
-     - STATUS_ER1
+     - closed: the specification gives all three cases, the bench checks them
+       in ``capacity`` and fails on a NOSEG set ahead of the event
+       register (B4), and equiv proves the ECO netlist against the patched
+       RTL's synthesis (K3, R5)
    * - ER-2
      - ECO 1 ties every input of a cluster, the flop's scan enable among
        them, so a spare flop rewired on clock, reset, D, SI and Q still
@@ -422,7 +425,11 @@ H1, and the help of the frozen check. The rows below are its faults.
        stages, and out of the scan check's spare exemption.
      - The scan shift simulation of every chain on the ECO netlist, with
        chain 0 at 854 flops.
-     - STATUS_ER2
+     - closed: scan enable from ``eco1_scan_en_tree_0_3``, the flop between
+       ``point_count[11]`` and ``[10]`` in chain 0, scan shift of all
+       eight chains passes with chain 0 at 854 flops, and the chain and
+       floorplan checks fail if the flop is left under the spare pattern
+       (K3, R5)
    * - ER-3
      - The free leaves near the spare clusters may be SRAM clock nets,
        clocked up to 0.4 ns early, and an early launch into a short scan
@@ -435,7 +442,10 @@ H1, and the help of the frozen check. The rows below are its faults.
        carried to it on a spare buffer.
      - The ECO plan's arrival table; hold of the new hops and skew at
        three corners after the ECO.
-     - STATUS_ER3
+     - closed: leaf 54 lies within its partners' arrival at three corners
+       (K3); the flop's hop into ``point_count[10]`` keeps +0.085 ns of
+       hold at the fast corner with the fill grounded, against +0.077 ns
+       planned, and skew is 0.443 / 0.302 / 0.225 ns as in 1.3 (K3, R5)
    * - ER-4
      - ECO 1's script destroys and reroutes every net whose pins change,
        and the router moves neighbours (1,578 nets for 1,086 changed).
@@ -448,7 +458,9 @@ H1, and the help of the frozen check. The rows below are its faults.
        and with the fill grounded.
      - The GDS XOR per layer against release 1.3; the DEF comparison net
        by net; predicted against measured slack per changed net.
-     - STATUS_ER4
+     - closed: 24 nets change and no other, each tapped net's old wiring
+       kept element for element (DEF comparison); the XOR changes Via1 to
+       Metal4 only; every changed net within its plan's bars (K3, R5)
    * - ER-5
      - The frozen check reads the metal fill as one net, so the refill on
        the changed masks fails ``base_layers`` unless ``layers`` allows
@@ -462,4 +474,8 @@ H1, and the help of the frozen check. The rows below are its faults.
        prBoundary included.
      - The two damaged copies' frozen runs; the XOR check, seen to fail
        once on a copy with one Activ fill square moved.
-     - STATUS_ER5
+     - closed: ``layers`` lists the layers that must not change (two
+       damaged copies, K3); frozen passes 14 of 14 with Cont, Via4,
+       Metal5 and the grid's layers listed; the XOR is zero on every other
+       mask, Metal1, Activ fill and prBoundary included, and fails on a
+       copy with one Activ fill square moved (K3, R5)

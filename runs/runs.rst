@@ -359,6 +359,19 @@ macros.
      - not run in K3
      - 0.730 mm2, 52.5%; 101.19 mW, drop 3.49 mV
 
+   * - R5
+     - ``3b6303f`` (revision 0x03)
+     - release 1.4 from a clean clone: released and ECO 1 layouts signed
+       off (PASS), filled and ECO 2 layouts OPEN on the density window tool
+       rows only, ECO 2's ``--release`` failing on them
+     - +0.550 (+0.414 with fill grounded)
+     - 0
+     - +0.079 (+0.058 with fill grounded)
+     - 0
+     - 0 but the density windows over the notch
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+
 ``signoff.csv`` holds the figures of F3 for the released configuration,
-those of K2 for the ECO configuration and those of D3 for the filled one, written by the sign-off command's
+those of K2 for the ECO configuration, those of D3 for the filled one and
+those of K3 for the ECO 2 configuration, written by the sign-off command's
 ``--record`` option, against which later full runs are compared.

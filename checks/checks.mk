@@ -140,6 +140,22 @@ checks-selftest: $(CHECK_DEF_NETLIST)
 	  $(CHECK_SELFTEST)/reset_netlist/reset_xcheck/netlist.log,RESET FAIL: [1-9][0-9]* samples,\
 	  check-reset fails on a netlist whose res_valid flop has no reset)
 
+	$(CHECK_PYTHON) checks/damage.py unreset-flop $(CHECK_DEF_NETLIST) $(CHECK_SELFTEST)/sync_first.v \
+	  --flop 'u_core_reset\.stages\[0\]\$$_DFF_PN0_'
+	$(CHECK_PYTHON) checks/damage.py unreset-flop $(CHECK_SELFTEST)/sync_first.v $(CHECK_SELFTEST)/unreset_sync.v \
+	  --flop 'u_core_reset\.stages\[1\]\$$_DFF_PN0_'
+	@$(call check_damaged,check-reset CHECK_BUILD=$(CHECK_SELFTEST)/reset_sync CHECK_NETLIST=$(CHECK_SELFTEST)/unreset_sync.v,\
+	  $(CHECK_SELFTEST)/reset_sync/reset_xcheck/netlist.log,RESET FAIL: [1-9][0-9]* samples,\
+	  check-reset fails on a netlist whose core reset synchronizer flops have no reset)
+
+	$(CHECK_PYTHON) checks/damage.py unreset-flop $(CHECK_DEF_NETLIST) $(CHECK_SELFTEST)/reg_sync_first.v \
+	  --flop 'u_reg_reset\.stages\[0\]\$$_DFF_PN0_'
+	$(CHECK_PYTHON) checks/damage.py unreset-flop $(CHECK_SELFTEST)/reg_sync_first.v $(CHECK_SELFTEST)/unreset_reg_sync.v \
+	  --flop 'u_reg_reset\.stages\[1\]\$$_DFF_PN0_'
+	@$(call check_damaged,check-reset CHECK_BUILD=$(CHECK_SELFTEST)/reg_reset_sync CHECK_NETLIST=$(CHECK_SELFTEST)/unreset_reg_sync.v,\
+	  $(CHECK_SELFTEST)/reg_reset_sync/reset_xcheck/netlist.log,RESET FAIL: ,\
+	  check-reset fails on a netlist whose register-side reset synchronizer flops have no reset)
+
 	$(CHECK_PYTHON) checks/damage.py stuck-bit $(filter %/$(CHECK_STUCK_MODEL),$(CHECK_MACRO_MODELS)) \
 	  $(CHECK_SELFTEST)/$(CHECK_STUCK_MODEL) --bit 4
 	@$(call check_damaged,check-bist CHECK_BUILD=$(CHECK_SELFTEST)/bist \
@@ -147,5 +163,5 @@ checks-selftest: $(CHECK_DEF_NETLIST)
 	  $(CHECK_SELFTEST)/bist/bist_netlist/bist.log,BIST FAIL: .*BIST_FAIL 0x00000800,\
 	  check-bist fails on a stuck bit in the tolerance table and names that macro)
 
-	@echo "$$((4 - $$(wc -l < $(CHECK_SELFTEST)/missed))) passed, $$(wc -l < $(CHECK_SELFTEST)/missed) failed"
+	@echo "$$((6 - $$(wc -l < $(CHECK_SELFTEST)/missed))) passed, $$(wc -l < $(CHECK_SELFTEST)/missed) failed"
 	test ! -s $(CHECK_SELFTEST)/missed

@@ -599,6 +599,7 @@ clean-flow:
 	  $(DAMAGED_WORK) $(SKEW_DAMAGED) $(HANDOFF) $(HANDOFF_DAMAGED) $(MODEL_DAMAGED)
 -include flow/ir.mk
 include flow/physical.mk
+include flow/lvs.mk
 -include flow/em.mk
 include flow/fill.mk
 

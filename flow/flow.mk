@@ -247,11 +247,11 @@ timing: $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_WORK)/timing_func_$(corner)
 
 # Liberty per mode and corner, a max and a min view, one corner per session. The writer times
 # the routed netlist with each SPEF, as drawn and with the chip's metal fill, from the mode's
-# constraints without the ports' driving cells, anchors its tables at the drivers and loads of
-# the full constraints, and keeps the worse value of the two in every entry. It also writes the
-# views of each SPEF alone into MODEL_PASSES, for the model comparison's self-test. The
-# functional views are savory_edc_CORNER_{max,min}.lib, the shift views
-# savory_edc_CORNER_shift_{max,min}.lib.
+# constraints without the ports' driving cells, shifts its tables toward the drivers and loads
+# of the full constraints where these are worse than the ramps, and keeps the worse value of the
+# two in every entry. It also writes the views of each SPEF alone into MODEL_PASSES, for the
+# model comparison's self-test. The functional views are savory_edc_CORNER_{max,min}.lib, the
+# shift views savory_edc_CORNER_shift_{max,min}.lib.
 VIEW_MODES := func shift
 view_suffix_func :=
 view_suffix_shift := _shift
@@ -475,19 +475,24 @@ handoff-selftest: $(READBACK_REPORT) $(HANDOFF_GRID) $(HANDOFF)/$(TOP)_scan_chai
 
 # Every port of the Liberty views against the netlist at every corner, in both modes, once with
 # the as-drawn SPEF and once with the SPEF under the chip's metal fill: the views' slack may lie at
-# most 20 ps above the netlist's, for setup and for hold, against both, and at the outputs again
-# with 0.005 and 0.08 pF on them. The self-test lowers res_ready's setup at the slow corner by 50
-# ps, and pix_ready's delay in the load columns above 0.020 pF, and must see the comparison fail at
-# both ports, pix_ready only at the higher load. It must see the slow max view of the as-drawn
-# parasitics alone fail against the filled netlist, and pass against the netlist as drawn. In the
-# shift views it lowers the setup of SHIFT_DAMAGE_INPUT and the delays of SHIFT_DAMAGE_OUTPUT by
-# 50 ps at the slow corner, and must see both fail.
+# most 20 ps above the netlist's, for setup and for hold, against both. Both sides are timed over
+# the range of the views' tables: the clocks and the other inputs each at the smallest and largest
+# slew of the tables (within max_transition) and with the constraints' driving cells, and the
+# outputs at the smallest and largest load (within max_capacitance), the constraints' load, 0.005
+# and 0.08 pF. The self-test lowers res_ready's setup at the slow corner by 50 ps, the entry of
+# ENTRY_DAMAGE_INPUT's setup tables at the largest clock and input slew by 50 ps, and pix_ready's
+# delay in the load columns above 0.020 pF, and must see the comparison fail at those ports,
+# ENTRY_DAMAGE_INPUT at that slew alone and pix_ready only at the higher loads. It must see the
+# slow max view of the as-drawn parasitics alone fail against the filled netlist, and pass against
+# the netlist as drawn. In the shift views it lowers the setup of SHIFT_DAMAGE_INPUT and the delays
+# of SHIFT_DAMAGE_OUTPUT by 50 ps at the slow corner, and must see both fail.
 MODEL_COMPARE_JOBS ?= 4
 MODEL_COMPARE = $(FLOW_PYTHON) flow/model_compare.py check --handoff $(HANDOFF) --models $(1) --netlist $(HANDOFF)/$(TOP).v \
   $(foreach mode,$(5),--mode $(mode)=$(layout_sdc_$(mode)) --views $(mode)=$(view_suffix_$(mode))) \
   $(foreach corner,$(2),--corner "$(corner)=$(call corner_libs,$(corner))") \
   --parasitics drawn= --parasitics filled=_filled --jobs $(MODEL_COMPARE_JOBS) --work $(3) --report $(4)
 MODEL_DAMAGED := $(HANDOFF_OUT)/model_damaged
+ENTRY_DAMAGE_INPUT := reg_req
 SHIFT_DAMAGE_INPUT := scan_in[1]
 SHIFT_DAMAGE_OUTPUT := scan_out[7]
 
@@ -506,6 +511,8 @@ model-compare-selftest: $(HANDOFF_WORK)/model_compare.txt $(MODEL_PASSES)/drawn/
 	rm -rf $(MODEL_DAMAGED)
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(HANDOFF) --corner slow --port res_ready \
 	  --amount 0.05 --out $(MODEL_DAMAGED)/views
+	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/views --corner slow --port '$(ENTRY_DAMAGE_INPUT)' \
+	  --entry=-1,-1 --amount 0.05 --out $(MODEL_DAMAGED)/views
 	$(FLOW_PYTHON) flow/model_compare.py damage --models $(MODEL_DAMAGED)/views --corner slow --port pix_ready \
 	  --above 0.02 --amount 0.05 --out $(MODEL_DAMAGED)/views
 	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/views,slow,$(MODEL_DAMAGED)/work,$(MODEL_DAMAGED)/report.txt,func) \
@@ -514,8 +521,12 @@ model-compare-selftest: $(HANDOFF_WORK)/model_compare.txt $(MODEL_PASSES)/drawn/
 	grep -E '^FAIL func slow (drawn|filled) pixel outputs setup at 0.080 pF: .*\(pix_ready\)' $(MODEL_DAMAGED)/report.txt
 	test $$(grep -cE '^PASS func slow (drawn|filled) pixel outputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
 	test $$(grep -cE '^PASS func slow (drawn|filled) pixel outputs setup at 0.005 pF: ' $(MODEL_DAMAGED)/report.txt) -eq 2
+	grep -E '^FAIL func slow (drawn|filled) register inputs setup at clock 0.320 ns, inputs 0.640 ns, SDC load: .*\($(ENTRY_DAMAGE_INPUT)\)' \
+	  $(MODEL_DAMAGED)/report.txt
+	test $$(grep -cE '^PASS func slow (drawn|filled) register inputs setup: ' $(MODEL_DAMAGED)/report.txt) -eq 2
 	@echo "ok   model comparison fails on a slow view 50 ps optimistic at res_ready"
-	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, at 0.080 pF alone"
+	@echo "ok   model comparison fails on one setup entry of $(ENTRY_DAMAGE_INPUT) 50 ps short, at the largest clock and input slew alone"
+	@echo "ok   model comparison fails on slow pix_ready delays 50 ps short above 0.020 pF, not at 0.005 pF or the constraints' load"
 	mkdir -p $(MODEL_DAMAGED)/drawn_views
 	cp $(MODEL_PASSES)/drawn/$(TOP)_slow_max.lib $(HANDOFF)/$(TOP)_slow_min.lib $(MODEL_DAMAGED)/drawn_views/
 	! $(call MODEL_COMPARE,$(MODEL_DAMAGED)/drawn_views,slow,$(MODEL_DAMAGED)/drawn_work,$(MODEL_DAMAGED)/drawn_report.txt,func) \

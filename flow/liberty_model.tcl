@@ -299,18 +299,25 @@ if { [catch {
   # Anchor at the constraints' drivers. The routed net behind a pin delays a real driver more
   # than the lumped pin capacitance does, and its slew reaches the first sinks sooner than an
   # ideal ramp through the same wires, while the user's timer derates neither the driver nor the
-  # model's pin. Each table is therefore shifted so that, with the constraints' drivers and
-  # loads and no derate on them, the model gives the slack that the routed netlist gives.
+  # model's pin. A user's timer can't tell such a driver from an ideal ramp of the same slew,
+  # so a table can't match both. Each table is shifted only where the driver makes the netlist
+  # worse than the ramps, so that the model bounds the routed netlist under an ideal ramp and
+  # under the constraints' drivers and loads. The clock's driver and the input's are measured
+  # one after the other and bounded apart, because the one can make up for the other at the
+  # constraints' drivers but not with a ramp on either pin.
   set lines [split [read [set stream [open $::env(DRIVER_SDC)]]] "\n"]
   close $stream
   set drivers {}
+  set driver_lines {}
   set sdc_load ""
   foreach line $lines {
     if { [regexp {^set_driving_cell -lib_cell (\S+) -pin (\S+) (\[.*\])$} $line -> cell pin objects] } {
       foreach port [subst $objects] {
-        dict set drivers [get_full_name $port] [list $cell $pin]
+        set name [get_full_name $port]
+        dict set drivers $name [list $cell $pin]
+        dict lappend driver_lines [expr { $name in $clock_names ? "clock" : "data" }] \
+          "set_driving_cell -lib_cell $cell -pin $pin \[get_ports {$name}\]"
       }
-      eval $line
     } elseif { [regexp {^set_load (\S+) } $line -> sdc_load] } {
       eval $line
     }
@@ -319,13 +326,11 @@ if { [catch {
     error "$::env(DRIVER_SDC): no set_load"
   }
 
-  # The anchor needs the constraints' load in each net's reduction as well, so each SPEF is
-  # read again here.
+  # Lumped drives of each pass
   set driver_library [lindex $::env(CORNER_LIBS) 0]
   set driver_tables {}
+  set lumped {}
   foreach {pass spef} $spef_inputs {
-    read_spef $spef
-    set lumped {}
     foreach name [concat $clock_names [lmap port $timed_inputs { get_full_name $port }]] {
       if { ![dict exists $drivers $name] } {
         error "$::env(DRIVER_SDC) gives $name no driving cell"
@@ -335,57 +340,104 @@ if { [catch {
         dict set driver_tables $driver [driver_tables $driver_library {*}$driver]
       }
       foreach rf {rise fall} {
-        dict set lumped $name $rf [lumped_drive [dict get $driver_tables $driver] $rf [dict get $capacitance $pass $name]]
+        dict set lumped $pass $name $rf [lumped_drive [dict get $driver_tables $driver] $rf [dict get $capacitance $pass $name]]
       }
     }
     foreach clock [all_clocks] {
       set source [get_full_name [get_property $clock sources]]
-      dict set clock_pin [get_name $clock] [dict get $lumped $source rise]
-      puts "$pass clock $source lumped drive [join [lmap value [dict get $lumped $source rise] { number $value }] { ns, slew }] ns\
+      dict set clock_pin $pass [get_name $clock] [dict get $lumped $pass $source rise]
+      puts "$pass clock $source lumped drive [join [lmap value [dict get $lumped $pass $source rise] { number $value }] { ns, slew }] ns\
         into [number [dict get $capacitance $pass $source]] pF"
     }
+  }
 
-    set shifts {}
-    set anchors {}
-    foreach port $timed_inputs {
-      set name [get_full_name $port]
-      set pin [sta::get_port_pin $port]
-      set clock [dict get $related $name]
-      set period [get_property [get_clocks $clock] period]
-      lassign [dict get $clock_pin $clock] clock_delay clock_slew
-      foreach rf {rise fall} {
-        lassign [dict get $lumped $name $rf] data_delay data_slew
-        set slack [get_property $pin slack_max_$rf]
-        set target [expr { $period - $slack - [dict get $budget $name max] + $clock_delay - $data_delay }]
-        dict set anchors [list $name setup $rf] [list $target $clock_slew $data_slew [finite $slack]]
-        set slack [get_property $pin slack_min_$rf]
-        set target [expr { [dict get $budget $name min] + $data_delay - $clock_delay - $slack }]
-        dict set anchors [list $name hold $rf] [list $target $clock_slew $data_slew [finite $slack]]
-      }
+  # Setup and hold values with the clock's driver and a ramp of the input's lumped slew, then
+  # with both drivers. Each SPEF is read again for the constraints' load in its reductions.
+  set anchors {}
+  foreach kind {clock data} {
+    foreach line [dict get $driver_lines $kind] {
+      eval $line
     }
-    foreach port $timed_outputs {
-      set name [get_full_name $port]
-      set pin [sta::get_port_pin $port]
-      lassign [dict get $clock_pin [dict get $related $name]] clock_delay clock_slew
-      foreach rf {rise fall} {
-        foreach side {max min} {
-          set arrival [get_property $pin arrival_${side}_$rf]
-          dict set anchors [list $name delay_$side $rf] [list [expr { $arrival - $clock_delay }] $clock_slew $sdc_load [finite $arrival]]
-          set slew [get_property $pin slew_${side}_$rf]
-          dict set anchors [list $name slew_$side $rf] [list $slew $clock_slew $sdc_load [finite $slew]]
+    foreach {pass spef} $spef_inputs {
+      read_spef $spef
+      foreach port $timed_inputs {
+        set name [get_full_name $port]
+        set pin [sta::get_port_pin $port]
+        set clock [dict get $related $name]
+        set period [get_property [get_clocks $clock] period]
+        lassign [dict get $clock_pin $pass $clock] clock_delay clock_slew
+        if { $kind eq "clock" } {
+          foreach rf {rise fall} {
+            set_input_transition -$rf [lindex [dict get $lumped $pass $name $rf] 1] $port
+          }
+        }
+        foreach rf {rise fall} {
+          lassign [dict get $lumped $pass $name $rf] data_delay data_slew
+          if { $kind eq "clock" } {
+            set data_delay 0.0
+          }
+          set slack [get_property $pin slack_max_$rf]
+          set value [expr { $period - $slack - [dict get $budget $name max] + $clock_delay - $data_delay }]
+          dict set anchors $pass $kind [list $name setup $rf] [list $value $clock_slew $data_slew [finite $slack]]
+          set slack [get_property $pin slack_min_$rf]
+          set value [expr { [dict get $budget $name min] + $data_delay - $clock_delay - $slack }]
+          dict set anchors $pass $kind [list $name hold $rf] [list $value $clock_slew $data_slew [finite $slack]]
+        }
+      }
+
+      # Clock-to-output arrivals, which the inputs' drivers leave as they are
+      if { $kind eq "clock" } {
+        foreach port $timed_outputs {
+          set name [get_full_name $port]
+          set pin [sta::get_port_pin $port]
+          lassign [dict get $clock_pin $pass [dict get $related $name]] clock_delay clock_slew
+          foreach rf {rise fall} {
+            foreach side {max min} {
+              set arrival [get_property $pin arrival_${side}_$rf]
+              dict set anchors $pass clock [list $name delay_$side $rf] \
+                [list [expr { $arrival - $clock_delay }] $clock_slew $sdc_load [finite $arrival]]
+              set slew [get_property $pin slew_${side}_$rf]
+              dict set anchors $pass clock [list $name slew_$side $rf] [list $slew $clock_slew $sdc_load [finite $slew]]
+            }
+          }
         }
       }
     }
-    dict for {key anchor} $anchors {
-      lassign $anchor target clock_slew other timed
+  }
+
+  # Shifts toward the pessimistic side only: up for setup, hold, late delays and slews, down
+  # for early ones
+  set worse {setup max hold max delay_max max slew_max max delay_min min slew_min min}
+  foreach {pass spef} $spef_inputs {
+    set shifts {}
+    dict for {key anchor} [dict get $anchors $pass clock] {
+      lassign $anchor clock_value clock_slew other timed
       set values [dict get $measured $pass $key]
+      set kind [lindex $key 1]
       if { !$timed || ![all_finite $values] } {
         continue
       }
-      set second [expr { [lindex $key 1] in {setup hold} ? $data_slews : $loads }]
-      set shift [expr { $target - [lookup $clock_slews $second $values $clock_slew $other] }]
+      set second [expr { $kind in {setup hold} ? $data_slews : $loads }]
+      set parts [list [expr { $clock_value - [lookup $clock_slews $second $values $clock_slew $other] }]]
+      if { $kind in {setup hold} } {
+        lassign [dict get $anchors $pass data $key] target - - timed
+        if { !$timed } {
+          continue
+        }
+        lappend parts [expr { $target - $clock_value }]
+      }
+      set rule [dict get $worse $kind]
+      set shift 0.0
+      foreach part $parts {
+        set shift [expr { $shift + [tcl::mathfunc::$rule 0.0 $part] }]
+      }
       dict set measured $pass $key [lmap value $values { expr { $value + $shift } }]
-      dict lappend shifts [lindex $key 1] $shift
+      dict lappend shifts $kind [tcl::mathop::+ {*}$parts]
+      dict lappend shifts "$kind kept" $shift
+      dict lappend shifts "$kind clock" [lindex $parts 0]
+      if { [llength $parts] > 1 } {
+        dict lappend shifts "$kind input" [lindex $parts 1]
+      }
     }
     dict for {kind values} $shifts {
       puts "$pass anchor shift $kind from [number [tcl::mathfunc::min {*}$values]] to [number [tcl::mathfunc::max {*}$values]] ns"
@@ -395,7 +447,6 @@ if { [catch {
   # The worse of the passes entry by entry: the larger setup and hold, late delay and slew, and
   # the smaller early delay and slew. Fill delays the clock tree as well as the data paths, so
   # at some inputs it adds setup slack and takes hold slack, and neither SPEF bounds every port.
-  set worse {setup max hold max delay_max max slew_max max delay_min min slew_min min}
   set envelope {}
   set from {}
   dict for {key values} [dict get $measured [lindex $passes 0]] {
@@ -466,6 +517,10 @@ if { [catch {
     lappend lines "   Setup and hold values count from the clock at the clock pin and hold the block's own"
     lappend lines "   clock tree, wires from the pins and on-chip derates. They leave out the clock uncertainty,"
     lappend lines "   which the user's constraints add, and every path that starts and ends inside the block."
+    lappend lines "   The tables bound the block both with ideal ramps at the pins and with the constraints'"
+    lappend lines "   drivers ([join [lsort -unique [lmap name $clock_names { lindex [dict get $drivers $name] 0 }]] {, }] on the clocks,\
+      [join [lsort -unique [lmap port $timed_inputs { lindex [dict get $drivers [get_full_name $port]] 0 }]] {, }] on the other inputs)"
+    lappend lines "   and $sdc_load pF on the outputs, which are worse at some pins than a ramp of the same slew."
     lappend lines "   Pin capacitance is the whole net behind the pin, wires and sinks, from the SPEF."
     lappend lines "   An output's load is what the user adds at the pin, beyond the routed wire to it."
     dict for {name reason} $untimed {
@@ -554,7 +609,12 @@ if { [catch {
         if { $pin_direction eq "input" } {
           set pin_capacitance [tcl::mathfunc::$side {*}[lmap source $sources { dict get $capacitance $source $member }]]
           lappend lines "$indent    capacitance : [number $pin_capacitance];"
-          lappend lines "$indent    max_transition : [lindex $data_slews end];"
+          # Clock tables stop at the largest clock slew, so the view admits no slower clock
+          if { $member in $clock_names } {
+            lappend lines "$indent    max_transition : [lindex $clock_slews end];"
+          } else {
+            lappend lines "$indent    max_transition : [lindex $data_slews end];"
+          }
         } else {
           lappend lines "$indent    max_capacitance : [lindex $loads end];"
         }

@@ -2,13 +2,14 @@
 """Holds the Liberty views of the block to the netlist with its SPEF, port by port.
 
 For each mode, each corner and each set of parasitics (as drawn, and under the chip's metal fill),
-one OpenSTA session times the netlist with that SPEF and the mode's constraints, and a second times
-the mode's max and min views in a wrapper top with the constraints' drivers and loads and the
-budgets of that netlist session. A port passes where the views' slack is at most BAR above the
-netlist's, for setup and for hold, against every set of parasitics. A port that one side times
-and the other does not fails. The outputs are compared again at each of LOADS, with a netlist
-session of its own per load. With 'damage' it writes a copy of the views with one port made
-optimistic.
+OpenSTA times the netlist with that SPEF and the mode's constraints, and the mode's max and min
+views in a wrapper top with the same budgets, at points across the range of the views' tables.
+At each point the clock ports, the other inputs and the outputs get the smallest index of their
+tables, the constraints' drivers and load, or the largest index within the pins' limits, and
+both sides get the same commands. A port passes where the views' slack is at most BAR above the
+netlist's, for setup and for hold, at every point and against every set of parasitics. A port
+that one side times and the other does not fails. With 'damage' it writes a copy of the views
+with one port made optimistic.
 """
 
 import argparse
@@ -21,6 +22,7 @@ import sys
 BAR = 0.020
 LOADS = (0.005, 0.08)
 SESSION_TIMEOUT = 1200
+SDC = "sdc"
 
 
 def run_sta(environment, log, script):
@@ -36,23 +38,18 @@ def run_sta(environment, log, script):
     return code, output
 
 
-def parse_ports(output, tag="port"):
-    """Slacks by port, or by load and port for the 'loaded' lines of the views' session."""
-    ports = {}
+def parse_ports(output):
+    """Slacks by point and port."""
+    points = {}
     for line in output.splitlines():
         words = line.split()
-        if words[:1] != [tag]:
+        if words[:1] != ["port"]:
             continue
-        if tag == "loaded":
-            load, words = float(words[1]), words[1:]
-        if len(words) != 7 or words[3] != "max" or words[5] != "min":
+        if len(words) != 8 or words[4] != "max" or words[6] != "min":
             raise ValueError(f"unparsed line: {line}")
-        port = {"direction": words[2], "max": number(words[4]), "min": number(words[6])}
-        if tag == "loaded":
-            ports.setdefault(load, {})[words[1]] = port
-        else:
-            ports[words[1]] = port
-    return ports
+        points.setdefault(words[1], {})[words[2]] = {"direction": words[3], "max": number(words[5]),
+                                                     "min": number(words[7])}
+    return points
 
 
 def number(text):
@@ -79,81 +76,205 @@ def wrapper(path, top, directions):
         handle.write("\n".join(lines) + "\n")
 
 
-def model_constraints(path, output, sdc):
+def view_range(path):
+    """Smallest and largest slew of the clock pins and of the other inputs, and load of the outputs.
+
+    The largest is the table's last index or the pins' own limit, whichever is smaller.
+    """
+    with open(path) as handle:
+        text = handle.read()
+    indices = {}
+    for name in ("check_table", "delay_table"):
+        match = re.search(rf'lu_table_template \({name}\) \{{.*?index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);',
+                          text, re.S)
+        if not match:
+            raise ValueError(f"{path}: no template {name}")
+        indices[name] = [[float(value) for value in index.split(",")] for index in match.groups()]
+    limits = {"clock": [], "data": [], "load": []}
+    for pin, body in re.findall(r"^\s*pin \((\S+)\) \{\n(.*?)^\s*related_power_pin", text, re.S | re.M):
+        if "max_transition" in body:
+            kind = "clock" if "clock : true;" in body else "data"
+            limits[kind].append(float(re.search(r"max_transition : ([\d.]+);", body).group(1)))
+        elif "max_capacitance" in body:
+            limits["load"].append(float(re.search(r"max_capacitance : ([\d.]+);", body).group(1)))
+    if not all(limits.values()):
+        raise ValueError(f"{path}: no limit on some kind of pin ({', '.join(k for k, v in limits.items() if not v)})")
+    ranges = {}
+    for kind, index in (("clock", indices["check_table"][0]), ("data", indices["check_table"][1]),
+                        ("load", indices["delay_table"][1])):
+        ranges[kind] = (index[0], min(index[-1], min(limits[kind])))
+    if indices["delay_table"][0] != indices["check_table"][0]:
+        raise ValueError(f"{path}: the delay and check tables index the clock transition differently")
+    return ranges
+
+
+def sweep(ranges):
+    """Points by session: (clock slew, input slew, load, outputs alone), SDC for the constraints' own.
+
+    A driving cell stays on a port once set, so the clock ramps go in one session and the
+    clock's driver in the other, each with the input ramps ahead of the inputs' drivers. Each
+    other load costs the netlist a new reading of its SPEF, so the loads come last, on the
+    outputs alone, which no input slew changes.
+    """
+    clock, data, load = ranges["clock"], ranges["data"], ranges["load"]
+    ramps = [(slew, value, SDC, False) for value in data + (SDC,) for slew in clock]
+    ramps += [(slew, SDC, value, True) for value in load for slew in clock]
+    driven = [(SDC, value, SDC, False) for value in data + (SDC,)]
+    driven += [(SDC, SDC, value, True) for value in load + LOADS]
+    return {"ramps": ramps, "driven": driven}
+
+
+def where(point):
+    clock, data, load, _ = point
+    if clock == SDC and data == SDC:
+        return "" if load == SDC else f" at {load:.3f} pF"
+    slews = [f"{value:.3f} ns" if value != SDC else "SDC driver" for value in (clock, data)]
+    return f" at clock {slews[0]}, inputs {slews[1]}, " + ("SDC load" if load == SDC else f"{load:.3f} pF")
+
+
+def point_commands(points, sdc_lines):
+    """The commands of each point in order, from the state the previous points left."""
+    driven = {"clock": False, "data": False}
+    commands = []
+    for clock, data, load, _ in points:
+        lines = []
+        for kind, value, ports in (("clock", clock, "[clock_ports]"), ("data", data, "[all_inputs -no_clocks]")):
+            if value == SDC:
+                if not driven[kind]:
+                    lines.append(f"sdc_drivers {kind}")
+                    driven[kind] = True
+            elif driven[kind]:
+                raise ValueError("a ramp after a driving cell on the same ports")
+            else:
+                lines.append(f"set_input_transition {value} {ports}")
+        lines += sdc_lines["load"] if load == SDC else [f"set_load {load} [all_outputs]"]
+        commands.append((load, lines))
+    return commands
+
+
+def write_points(path, commands, extra=None):
+    with open(path, "w") as handle:
+        for index, (load, lines) in enumerate(commands):
+            lines = lines + (extra[index] if extra else [])
+            handle.write(f"point p{index} {load} {{\n" + "".join(f"  {line}\n" for line in lines) + "}\n")
+
+
+def sdc_split(sdc, path):
+    """The constraints without their driving cells, and the driver and load lines."""
+    kept, lines = [], {"drivers": [], "load": []}
+    with open(sdc) as handle:
+        for line in handle:
+            if re.match(r"\s*set_driving_cell\b", line):
+                lines["drivers"].append(line.strip())
+                continue
+            if re.match(r"\s*set_load\b", line):
+                lines["load"].append(line.strip())
+            kept.append(line)
+    if not lines["drivers"] or not lines["load"]:
+        raise ValueError(f"{sdc}: no set_driving_cell or no set_load")
+    with open(path, "w") as handle:
+        handle.writelines(kept)
+    return lines
+
+
+def model_constraints(path, output):
+    """Clocks and case analysis of the netlist session, for the wrapper."""
+    lines = ["# Generated by flow/model_compare.py from the netlist session of the same corner"]
+    for clock in re.findall(r"^uncertainty (.*)$", output, re.M):
+        name, _, setup, _, hold = clock.split()
+        period = re.search(rf"^clock \S+ {re.escape(name)} period (\S+) ", output, re.M).group(1)
+        lines += [f"create_clock -name {name} -period {period} [get_ports {name}]",
+                  f"set_clock_uncertainty -setup {setup} [get_clocks {name}]",
+                  f"set_clock_uncertainty -hold {hold} [get_clocks {name}]"]
+    lines.append("set_propagated_clock [all_clocks]")
+    case = re.search(r"^case (.*)$", output, re.M).group(1).split()
+    lines += [f"set_case_analysis {value} [get_ports {port}]" for port, value in zip(case[::2], case[1::2])]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    groups = {}
+    for line in re.findall(r"^group (.*)$", output, re.M):
+        name, direction, clock_name, budget, *ports = line.split()
+        groups[(name, direction)] = {"clock": clock_name, "budget": float(budget), "ports": ports}
+    return groups
+
+
+def point_delays(output, groups, count):
     """The netlist session's budgets at the model's pins, from the same reference arrivals.
 
     The timer counts an input's budget from the reference register's late arrival for setup and
     from its early arrival for hold, and an output's the same way: its setup check from the late
-    arrival and its hold check from the early one.
+    arrival and its hold check from the early one. The arrivals move with the clock's slew, so
+    each point gets its own.
     """
-    clocks = {}
+    arrivals = {}
     for line in re.findall(r"^clock (.*)$", output, re.M):
         words = line.split()
-        clocks[words[0]] = {key: float(value) for key, value in zip(words[1::2], words[2::2])}
-    case = re.search(r"^case (.*)$", output, re.M).group(1).split()
-    lines = ["# Generated by flow/model_compare.py from the netlist session of the same corner"]
-    for name, clock in clocks.items():
-        lines += [f"create_clock -name {name} -period {clock['period']} [get_ports {name}]",
-                  f"set_clock_uncertainty -setup {clock['setup']} [get_clocks {name}]",
-                  f"set_clock_uncertainty -hold {clock['hold']} [get_clocks {name}]"]
-    lines.append("set_propagated_clock [all_clocks]")
-    with open(sdc) as handle:
-        lines += [line.strip() for line in handle if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
-    lines += [f"set_case_analysis {value} [get_ports {port}]" for port, value in zip(case[::2], case[1::2])]
-    groups = {}
-    for line in re.findall(r"^group (.*)$", output, re.M):
-        name, direction, clock_name, budget, *ports = line.split()
-        groups[(name, direction)] = ports
-        clock, budget = clocks[clock_name], float(budget)
-        selection = "[get_ports [list " + " ".join("{" + port + "}" for port in ports) + "]]"
-        if direction == "input":
-            lines.append(f"set_input_delay -clock {clock_name} -max {clock['late'] + budget:.5f} {selection}")
-            lines.append(f"set_input_delay -clock {clock_name} -min {clock['early']:.5f} {selection}")
-        else:
-            lines.append(f"set_output_delay -clock {clock_name} -max {budget - clock['late']:.5f} {selection}")
-            lines.append(f"set_output_delay -clock {clock_name} -min {-clock['early']:.5f} {selection}")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    return groups
+        arrivals[(words[0], words[1])] = {key: float(value) for key, value in zip(words[2::2], words[3::2])}
+    delays = []
+    for index in range(count):
+        lines = []
+        for (name, direction), group in groups.items():
+            clock = arrivals.get((f"p{index}", group["clock"]))
+            if clock is None:
+                raise ValueError(f"no arrival of {group['clock']} at point p{index}")
+            selection = "[get_ports [list " + " ".join("{" + port + "}" for port in group["ports"]) + "]]"
+            budget, command = group["budget"], f"set_{direction}_delay -clock {group['clock']}"
+            if direction == "input":
+                lines.append(f"{command} -max {clock['late'] + budget:.5f} {selection}")
+                lines.append(f"{command} -min {clock['early']:.5f} {selection}")
+            else:
+                lines.append(f"{command} -max {budget - clock['late']:.5f} {selection}")
+                lines.append(f"{command} -min {-clock['early']:.5f} {selection}")
+        delays.append(lines)
+    return delays
 
 
-def corner_sessions(mode, corner, parasitics, args):
+def session(mode, corner, parasitics, sequence, args):
     base = {"COMPARE_TOP": args.top, "CORNER_LIBS": " ".join(args.corner_libs[corner]),
             "TMPDIR": os.environ.get("TMPDIR", "/tmp")}
-    work = os.path.join(args.work, mode, corner, parasitics)
+    work = os.path.join(args.work, mode, corner, parasitics, sequence)
     os.makedirs(work, exist_ok=True)
     spef = os.path.join(args.handoff, f"{args.top}_{corner}{args.parasitics[parasitics]}.spef")
-    if not os.path.isfile(spef):
-        return {"error": f"no SPEF {spef}"}
-    netlist_session = base | {
-        "COMPARE_VIEW": "netlist", "COMPARE_NETLIST": args.netlist, "COMPARE_SDC": args.modes[mode],
-        "COMPARE_SPEF": spef,
-    }
-    code, output = run_sta(netlist_session, os.path.join(work, "netlist.log"), args.script)
+    suffix = args.suffixes.get(mode, "")
+    views = {side: view_path(args.models, args.top, corner, suffix, side) for side in ("max", "min")}
+    for path in [spef] + list(views.values()):
+        if not os.path.isfile(path):
+            return {"error": f"no file {path}"}
+    try:
+        points = sweep(view_range(views["max"]))[sequence]
+        sdc_lines = sdc_split(args.modes[mode], os.path.join(work, "netlist.sdc"))
+        commands = point_commands(points, sdc_lines)
+    except ValueError as error:
+        return {"error": str(error)}
+    write_points(os.path.join(work, "netlist_points.tcl"), commands)
+    drivers = {"COMPARE_DRIVERS": "\n".join(sdc_lines["drivers"])}
+    code, output = run_sta(base | drivers | {
+        "COMPARE_VIEW": "netlist", "COMPARE_NETLIST": args.netlist, "COMPARE_SDC": os.path.join(work, "netlist.sdc"),
+        "COMPARE_SPEF": spef, "COMPARE_POINTS": os.path.join(work, "netlist_points.tcl"),
+    }, os.path.join(work, "netlist.log"), args.script)
     if code != 0:
         return {"error": f"netlist session: {last_error(output)}"}
     netlist = parse_ports(output)
-    netlist_loaded = {}
-    for load in LOADS:
-        code, loaded_output = run_sta(netlist_session | {"COMPARE_LOAD": f"{load}"},
-                                      os.path.join(work, f"netlist_{load}.log"), args.script)
-        if code != 0:
-            return {"error": f"netlist session at {load} pF: {last_error(loaded_output)}"}
-        netlist_loaded[load] = parse_ports(loaded_output)
-    groups = model_constraints(os.path.join(work, "model.sdc"), output, args.modes[mode])
-    wrapper(os.path.join(work, "model_top.v"), args.top, {name: port["direction"] for name, port in netlist.items()})
-    code, output = run_sta(base | {
+    groups = model_constraints(os.path.join(work, "model.sdc"), output)
+    try:
+        delays = point_delays(output, groups, len(points))
+    except ValueError as error:
+        return {"error": f"netlist session: {error}"}
+    write_points(os.path.join(work, "model_points.tcl"), commands, delays)
+    wrapper(os.path.join(work, "model_top.v"), args.top,
+            {name: port["direction"] for name, port in netlist.get("p0", {}).items()})
+    code, output = run_sta(base | drivers | {
         "COMPARE_VIEW": "model", "COMPARE_WRAPPER": os.path.join(work, "model_top.v"),
-        "COMPARE_MODEL_SDC": os.path.join(work, "model.sdc"),
-        "COMPARE_MAX": view_path(args.models, args.top, corner, args.suffixes.get(mode, ""), "max"),
-        "COMPARE_MIN": view_path(args.models, args.top, corner, args.suffixes.get(mode, ""), "min"),
-        "COMPARE_LOADS": " ".join(f"{load}" for load in LOADS),
+        "COMPARE_MODEL_SDC": os.path.join(work, "model.sdc"), "COMPARE_POINTS": os.path.join(work, "model_points.tcl"),
+        "COMPARE_MAX": views["max"], "COMPARE_MIN": views["min"],
     }, os.path.join(work, "model.log"), args.script)
     if code != 0:
         return {"error": f"model session: {last_error(output)}"}
     warnings = [line for line in output.splitlines() if line.startswith(("Warning", "[WARNING"))]
-    return {"netlist": netlist, "model": parse_ports(output), "groups": groups, "warnings": warnings,
-            "netlist_loaded": netlist_loaded, "model_loaded": parse_ports(output, "loaded")}
+    model = parse_ports(output)
+    return {"points": [(point, netlist.get(f"p{index}", {}), model.get(f"p{index}", {}))
+                       for index, point in enumerate(points)],
+            "groups": groups, "warnings": warnings}
 
 
 def view_path(folder, top, corner, suffix, side):
@@ -165,53 +286,62 @@ def last_error(output):
     return lines[-1] if lines else (output.strip().splitlines() or ["no output"])[-1]
 
 
-def judge(corner, result, report):
-    """Port lines and one line per interface and check; the count of failures.
+def judge(corner, results, report, largest):
+    """Port lines and one line per interface, check and point; the count of failures.
 
-    The corner is named with its mode and parasitics, as in 'func slow filled'.
+    The corner is named with its mode and parasitics, as in 'func slow filled'. Largest keeps
+    the highest difference of each direction and check with its place.
     """
     failed = 0
-    if "error" in result:
-        report.append(f"FAIL {corner}: {result['error']}")
-        return 1
-    for warning in result["warnings"]:
+    for result in results:
+        if "error" in result:
+            report.append(f"FAIL {corner}: {result['error']}")
+            failed += 1
+    if failed:
+        return failed
+    for warning in sorted({warning for result in results for warning in result["warnings"]}):
         report.append(f"FAIL {corner}: the views' session warns: {warning}")
         failed += 1
-    comparisons = [("", result["model"], result["netlist"], None)]
-    for load in LOADS:
-        comparisons.append((f" at {load:.3f} pF", result["model_loaded"].get(load, {}),
-                            result["netlist_loaded"][load], "output"))
-    for where, models, netlists, only in comparisons:
-        for (name, direction), ports in result["groups"].items():
-            if only and direction != only:
+    groups = results[0]["groups"]
+    for point, netlists, models in (entry for result in results for entry in result["points"]):
+        at = where(point)
+        if not netlists or not models:
+            report.append(f"FAIL {corner}{at}: no slacks from the {'netlist' if not netlists else 'views'}")
+            failed += 1
+            continue
+        for (name, direction), group in groups.items():
+            if point[3] and direction != "output":
                 continue
             for side, check in (("max", "setup"), ("min", "hold")):
                 differences = []
                 untimed = 0
-                for port in ports:
+                for port in group["ports"]:
                     model = models.get(port, {}).get(side)
                     netlist = netlists.get(port, {}).get(side)
                     if model is None and netlist is None and port in models and port in netlists:
                         untimed += 1
                         continue
                     if model is None or netlist is None:
-                        report.append(f"FAIL {corner} {port} {check}{where}: slack model {fmt(model)}, "
+                        report.append(f"FAIL {corner} {port} {check}{at}: slack model {fmt(model)}, "
                                       f"netlist {fmt(netlist)}")
                         failed += 1
                         continue
                     difference = model - netlist
                     differences.append((difference, port))
-                    report.append(f"port {corner} {port} {check}{where} model {model:+.3f} netlist {netlist:+.3f} "
+                    report.append(f"port {corner} {port} {check}{at} model {model:+.3f} netlist {netlist:+.3f} "
                                   f"difference {difference * 1000:+.0f} ps")
+                    key = (direction, check)
+                    if key not in largest or difference > largest[key][0]:
+                        largest[key] = (difference, f"{port}, {corner}{at or ' at SDC drivers and load'}")
                 if not differences:
                     if untimed:
-                        report.append(f"note {corner} {name} {direction}s {check}{where}: no port timed on either side")
+                        report.append(f"note {corner} {name} {direction}s {check}{at}: no port timed on either side")
                     continue
                 worst, worst_port = max(differences)
                 least, least_port = min(differences)
                 passed = worst <= BAR + 1e-9
                 failed += not passed
-                report.append(f"{'PASS' if passed else 'FAIL'} {corner} {name} {direction}s {check}{where}: "
+                report.append(f"{'PASS' if passed else 'FAIL'} {corner} {name} {direction}s {check}{at}: "
                               f"model minus netlist at most {worst * 1000:+.0f} ps ({worst_port}), "
                               f"at least {least * 1000:+.0f} ps ({least_port}), {len(differences)} ports"
                               + (f", {untimed} untimed on both sides" if untimed else ""))
@@ -236,11 +366,16 @@ def check(args):
               "# Views by mode: " + ", ".join(f"{mode} {args.top}_CORNER{args.suffixes.get(mode, '')}_{{max,min}}.lib "
                                              f"against {os.path.basename(sdc)}" for mode, sdc in args.modes.items())]
     failed = 0
+    largest = {}
+    combinations = [(mode, corner, parasitics) for mode in args.modes for corner in args.corner_libs
+                    for parasitics in args.parasitics]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        sessions = {(mode, corner, parasitics): pool.submit(corner_sessions, mode, corner, parasitics, args)
-                    for mode in args.modes for corner in args.corner_libs for parasitics in args.parasitics}
-        for (mode, corner, parasitics), session in sessions.items():
-            failed += judge(f"{mode} {corner} {parasitics}", session.result(), report)
+        sessions = {combination: [pool.submit(session, *combination, sequence, args) for sequence in ("ramps", "driven")]
+                    for combination in combinations}
+        for combination, futures in sessions.items():
+            failed += judge(" ".join(combination), [future.result() for future in futures], report, largest)
+    for (direction, check_name), (difference, place) in sorted(largest.items()):
+        report.append(f"largest {direction} {check_name}: model minus netlist {difference * 1000:+.0f} ps at {place}")
     verdict = f"MODEL COMPARE {'FAIL' if failed else 'PASS'}: {failed} failed, bar {BAR * 1000:.0f} ps"
     report.append(verdict)
     with open(args.report, "w") as handle:
@@ -254,8 +389,8 @@ def check(args):
 def damage(args):
     """Copies the views with one port made optimistic in the max view.
 
-    An input gets every setup value lowered by the amount, an output the delay values of the
-    load columns above the given load.
+    An input gets every setup value lowered by the amount, or the one entry given, an output the
+    delay values of the load columns above the given load.
     """
     os.makedirs(args.out, exist_ok=True)
     for side in ("max", "min"):
@@ -270,7 +405,8 @@ def damage(args):
             if "timing_type : rising_edge;" in block:
                 block, what = lower_delays(text, block, args), f"delay above {args.above} pF"
             else:
-                block, what = lower_setup(block, args), "setup"
+                block, what = lower_setup(block, args), "setup" + (
+                    f" at row {args.entry[0]} and column {args.entry[1]}" if args.entry else "")
             text = text[:match.start(2)] + block + text[match.end(2):]
         with open(os.path.join(args.out, os.path.basename(source)), "w") as handle:
             handle.write(text)
@@ -282,11 +418,25 @@ def lower_setup(block, args):
     arcs = re.findall(r"timing \(\) \{.*?timing_type : setup_rising;.*?\n\s*\}\n\s*\}", block, re.S)
     if not arcs:
         raise SystemExit(f"{args.port} has no setup arc")
+
+    def lower_entries(values):
+        rows = re.findall(r'"([^"]*)"', values.group(1))
+        chosen = range(len(rows))[args.entry[0]] if args.entry else None
+        count = iter(range(len(rows)))
+
+        def lower_row(row):
+            numbers = [float(value) for value in row.group(1).split(",")]
+            at = next(count)
+            if args.entry is None:
+                numbers = [value - args.amount for value in numbers]
+            elif at == chosen:
+                numbers[args.entry[1]] -= args.amount
+            return '"' + ", ".join(f"{value:.5f}" for value in numbers) + '"'
+
+        return "values (" + re.sub(r'"([^"]*)"', lower_row, values.group(1)) + ");"
+
     for arc in arcs:
-        lowered = re.sub(r"values \((.*?)\);", lambda values: "values (" + re.sub(
-            r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) - args.amount:.5f}", values.group(1)) + ");",
-            arc, flags=re.S)
-        block = block.replace(arc, lowered)
+        block = block.replace(arc, re.sub(r"values \((.*?)\);", lower_entries, arc, flags=re.S))
     return block
 
 
@@ -339,6 +489,8 @@ def main():
     damaging.add_argument("--port", required=True)
     damaging.add_argument("--amount", type=float, default=0.05)
     damaging.add_argument("--above", type=float, default=0.0, help="an output's load columns above this load, pF")
+    damaging.add_argument("--entry", type=lambda text: tuple(int(part) for part in text.split(",")),
+                          help="ROW,COLUMN: an input's setup tables at this entry alone, counted from the end if negative")
     damaging.add_argument("--out", required=True)
     args = parser.parse_args()
     return check(args) if args.command == "check" else damage(args)

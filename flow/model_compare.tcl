@@ -1,6 +1,6 @@
 # Slack at every port of the block at one corner: the netlist with its SPEF, or the Liberty views in a wrapper
 
-proc port_slacks { ports { tag port } } {
+proc port_slacks { ports tag } {
   foreach port $ports {
     set pin [sta::get_port_pin $port]
     set slacks {}
@@ -8,12 +8,59 @@ proc port_slacks { ports { tag port } } {
       set slack [get_property $pin slack_$side]
       lappend slacks $side [expr { [string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none" }]
     }
-    puts "$tag [get_full_name $port] [get_property $port direction] [join $slacks]"
+    puts "port $tag [get_full_name $port] [get_property $port direction] [join $slacks]"
   }
 }
 
+proc clock_ports {} {
+  return [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+}
+
+# The constraints' driving cells on the clock ports or on the other inputs alone
+proc sdc_drivers { kind } {
+  set targets [lmap port [expr { $kind eq "clock" ? [clock_ports] : [all_inputs -no_clocks] }] { get_full_name $port }]
+  foreach line [split $::env(COMPARE_DRIVERS) "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { ![regexp {^set_driving_cell (.*) (\[.*\])$} $line -> options objects] } {
+      error "unparsed driver line: $line"
+    }
+    set ports {}
+    foreach port [uplevel #0 [list subst $objects]] {
+      if { [get_full_name $port] in $targets } {
+        lappend ports $port
+      }
+    }
+    if { [llength $ports] } {
+      set_driving_cell {*}$options $ports
+    }
+  }
+}
+
+# One point of the sweep. A driving cell can't be taken off a port again, so every session lists
+# its ramps first. The netlist side reads its SPEF again whenever the output load changes,
+# because the timer reduces each net once with the port load of that moment.
+proc point { name load commands } {
+  uplevel #0 $commands
+  if { $::compare_view eq "netlist" && $load ne $::reduced_load } {
+    read_spef $::env(COMPARE_SPEF)
+    set ::reduced_load $load
+  }
+  if { $::compare_view eq "netlist" } {
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set reference [lindex [dict get $::reference_pins $clock_name] 3]
+      puts "clock $name $clock_name period [get_property $clock period]\
+        early [get_property $reference arrival_min_rise] late [get_property $reference arrival_max_rise]"
+    }
+  }
+  port_slacks [concat [all_inputs] [all_outputs]] $name
+}
+
 if { [catch {
-  switch $::env(COMPARE_VIEW) {
+  set compare_view $::env(COMPARE_VIEW)
+  switch $compare_view {
     netlist {
       foreach lib $::env(CORNER_LIBS) {
         read_liberty $lib
@@ -24,20 +71,13 @@ if { [catch {
       set ::clock_tree_built 1
       read_sdc $::env(COMPARE_SDC)
       set_propagated_clock [all_clocks]
+      set reduced_load sdc
 
-      # Another output load needs the SPEF read again. The timer reduces each SPEF net once, with
-      # the port load of that moment, and the constraints have already timed the design at theirs.
-      if { [info exists ::env(COMPARE_LOAD)] } {
-        set_load $::env(COMPARE_LOAD) [all_outputs]
-        read_spef $::env(COMPARE_SPEF)
-      }
-
-      # Reference register of each clock, whose early and late arrival the budgets count from
+      # Reference register of each clock, as the constraints picked it, whose early and late
+      # arrival the budgets count from
+      set reference_pins [dict create clk $core_clock reg_clk $register_clock]
       foreach { clock setup } [list clk $core_setup_uncertainty reg_clk $register_setup_uncertainty] {
-        set reference [lindex [at_mean_arrival $clock] 3]
-        puts "clock $clock period [get_property [get_clocks $clock] period]\
-          early [get_property $reference arrival_min_rise] late [get_property $reference arrival_max_rise]\
-          setup $setup hold $hold_uncertainty"
+        puts "uncertainty $clock setup $setup hold $hold_uncertainty"
       }
       puts "case test_mode $test_mode_value scan_en $scan_en_value"
 
@@ -57,7 +97,7 @@ if { [catch {
       foreach { name direction clock budget ports } $groups {
         puts "group $name $direction $clock $budget [join [lmap port $ports { get_full_name $port }]]"
       }
-      port_slacks [concat [all_inputs] [all_outputs]]
+      source $::env(COMPARE_POINTS)
     }
     model {
       read_liberty -max $::env(COMPARE_MAX)
@@ -68,13 +108,7 @@ if { [catch {
       read_verilog $::env(COMPARE_WRAPPER)
       link_design model_top
       read_sdc $::env(COMPARE_MODEL_SDC)
-      port_slacks [concat [all_inputs] [all_outputs]]
-
-      # Further loads on the outputs
-      foreach load $::env(COMPARE_LOADS) {
-        set_load $load [all_outputs]
-        port_slacks [all_outputs] "loaded $load"
-      }
+      source $::env(COMPARE_POINTS)
     }
     default {
       error "COMPARE_VIEW must be netlist or model"

@@ -100,7 +100,8 @@ signoff: synth
 	$(MAKE) --no-print-directory $(ECO2_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/handoff/$(TOP).lef
 	$(MAKE) --no-print-directory $(ECO_SOURCE) $(abspath build/$(ECO_NAME)/handoff)/$(TOP).lef
-	$(MAKE) --no-print-directory -j 3 signoff-frozen-eco signoff-filled-eco2-runs signoff-filled-eco2-sets
+	$(MAKE) --no-print-directory $(ECO2_SOURCE) $(ECO2_LVS_INPUTS)
+	$(MAKE) --no-print-directory -j 4 signoff-frozen-eco signoff-filled-eco2-runs signoff-filled-eco2-sets signoff-eco2-lvs
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) em-report
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) handoff-package
@@ -167,6 +168,14 @@ signoff-eco2-set:
 	$(MAKE) --no-print-directory eco2-floorplan eco2-checks
 	$(MAKE) --no-print-directory eco2-floorplan-selftest eco2-checks-selftest eco2-xor-selftest eco2-net-table-selftest
 	$(MAKE) --no-print-directory $(ECO2_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
+
+# LVS of ECO 2's GDS against its physical netlist, with the runs on the two damaged copies, beside
+# the other branches. Its inputs are written before they start, so that no two branches write them.
+ECO2_LVS_INPUTS = $(abspath $(ECO2_BUILD)/handoff)/$(TOP).gds $(abspath $(ECO2_BUILD)/handoff)/$(TOP)_physical.v
+
+.PHONY: signoff-eco2-lvs
+signoff-eco2-lvs:
+	$(MAKE) --no-print-directory -j 4 $(ECO2_SOURCE) lvs-physical-selftest
 
 signoff-eco2-runs:
 	$(SIGNOFF) run signoff/$(TOP)_$(ECO2_NAME).toml $(SIGNOFF_RECORD) --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)

@@ -117,3 +117,19 @@ manifest-xor-selftest: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef
 	@echo "ok   manifest stops on an XOR report of release 1.3's GDS against itself"
 handoff-selftest: manifest-xor-selftest
 endif
+
+# The kit's extra DRC rules on ECO 2's GDS, in tiles with the border and counting rule of release
+# 1.3's run. The tiles are smaller than there, so that six at a time fit in memory beside other
+# runs. Outside make signoff, since it takes hours.
+ECO2_DRC_JOBS ?= 6
+ECO2_DRC_COLUMNS ?= 6
+ECO2_DRC_ROWS ?= 3
+ECO2_DRC_GDS ?= $(ECO2_FINAL)/$(TOP).gds
+ECO2_DRC_TILES ?= $(abspath $(ECO2_BUILD))/drc_tiles
+.PHONY: eco2-drc-extra
+eco2-drc-extra: $(ECO2_DRC_GDS)
+	rm -rf $(ECO2_DRC_TILES)
+	sha256sum $<
+	$(KLAYOUT_PYTHON) flow/drc_tiles.py --gds $< --top $(TOP) --deck $(DRC_DECK) \
+	  --columns $(ECO2_DRC_COLUMNS) --rows $(ECO2_DRC_ROWS) --border 20 --jobs $(ECO2_DRC_JOBS) \
+	  --out $(ECO2_DRC_TILES) --log $(ECO2_DRC_TILES).log

@@ -370,6 +370,62 @@ macros.
      - 0
      - 0 but the density windows over the notch
      - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+   * - D5
+     - ``996ad46`` (revision 0x03)
+     - the kit's extra DRC rules on ECO 2's GDS of R5 in 6 x 3 tiles, no
+       marker
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0, extra rules included
+     - not measured
+   * - V4
+     - ``b11fa2c`` (revision 0x03)
+     - Liberty views against the netlist over the range of their tables:
+       release 1.4's views 52 points (ECO 2) and 84 (filled) up to 22 ps
+       optimistic; reshaped views pass, largest +5 ps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not measured
+   * - V5
+     - ``d123851`` (revision 0x03)
+     - LVS of ECO 2's GDS against the physical netlist with the kit's
+       deck, SRAMs as black boxes: every net, device and instance matched;
+       fails on a swapped pin pair and a missing cell
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - LVS clean against the physical netlist
+     - not measured
+   * - W2
+     - ``fb2a39d`` (revision 0x03)
+     - virus with delays on ECO 2's final netlist: 119.88 mW against
+       101.10 mW without, 44.1% of toggles glitches; drop estimate at 1.25
+       times
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 119.88 mW, drop 4.47 / 5.08 mV at 1.25 times (estimate)
+   * - R6
+     - ``996ad46`` (revision 0x03)
+     - release 1.5 from a clean clone: every layout byte for byte as in R5,
+       reshaped views and their compare over the tables' range, ECO 2's
+       LVS against the physical netlist; released and ECO 1 layouts signed
+       off (PASS), filled and ECO 2 layouts OPEN on the density window tool
+       rows only
+     - +0.550 (+0.414 with fill grounded)
+     - 0
+     - +0.079 (+0.058 with fill grounded)
+     - 0
+     - 0 but the density windows over the notch
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
 
 ``signoff.csv`` holds the figures of F3 for the released configuration,
 those of K2 for the ECO configuration, those of D3 for the filled one and

@@ -200,6 +200,7 @@ signoff-filled-eco2-sets:
 
 include eco/eco.mk
 include eco2/eco2.mk
+include eco3/eco3.mk
 include flow/eco1.mk
 include flow/filled.mk
 include flow/hold_paths.mk

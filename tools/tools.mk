@@ -54,6 +54,21 @@ $(ECO2_SYNTH_NETLIST): tools/synth.tcl $(ECO2_SYNTH_RTL) $(SDC_FILES)
 	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(ECO2_SYNTH_DIR)/synth.log || true
 	cat $(ECO2_SYNTH_DIR)/summary.txt
 
+# Synthesis of ECO 3's patched copy (make eco3-source), with the same script and settings: the
+# reference of the register bridge repair and the sign-off's synthesized netlist of ECO 3
+ECO3_SYNTH_DIR := build/eco3/synth
+ECO3_SYNTH_NETLIST := $(ECO3_SYNTH_DIR)/$(TOP).v
+ECO3_SYNTH_RTL := $(patsubst rtl/%,build/eco3/src/rtl/%,$(RTL_FILES))
+
+$(ECO3_SYNTH_NETLIST): tools/synth.tcl $(ECO3_SYNTH_RTL) $(SDC_FILES)
+	rm -rf $(ECO3_SYNTH_DIR)/stages
+	mkdir -p $(ECO3_SYNTH_DIR)
+	TOP=$(TOP) LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)" RTL_FILES="$(ECO3_SYNTH_RTL)" \
+	SDC_FILE=$(FUNC_SDC) $(GATESYN) tools/synth.tcl $(ECO3_SYNTH_DIR) $(THREADS) > $(ECO3_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO3_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[(FLOW-04[0-6]|PROOF-001))' $(ECO3_SYNTH_DIR)/synth.log || true
+	cat $(ECO3_SYNTH_DIR)/summary.txt
+
 # Equivalence of the synthesized netlist with the RTL. The checker refuses
 # paths through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.

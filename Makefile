@@ -207,4 +207,5 @@ include flow/hold_paths.mk
 include flow/eco2.mk
 include flow/eco2_layout.mk
 include flow/eco2_nets.mk
+include flow/eco3_layout.mk
 include flow/glitch.mk

@@ -89,7 +89,8 @@ start = "build/eco2/final/savory_edc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# Bounds from the ECO plan: no cell changes, and the nets that the plan changes with 2 to spare
+# Bounds from the ECO plan: no cell changes; 4 nets change (1 new, 2 taken off and routed again,
+# 1 tapped) and the fill counts as one net, with 2 to spare
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -108,4 +109,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 7

@@ -208,4 +208,5 @@ include flow/eco2.mk
 include flow/eco2_layout.mk
 include flow/eco2_nets.mk
 include flow/eco3_layout.mk
+include flow/eco3.mk
 include flow/glitch.mk

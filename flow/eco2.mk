@@ -91,30 +91,39 @@ eco2-checks-selftest:
 	@echo "ok   check-bist fails on release 1.3's filled netlist against revision 0x03"
 
 # The manifest must stop on an XOR report that failed, and on one that compared another GDS than
-# the one handed off
-ifeq ($(HANDOFF_SOURCE),$(ECO2_NAME))
+# the one handed off (ECO 2 against release 1.3, ECO 3 against release 1.5)
+manifest_xor_checks_eco2 := $(ECO2_CHECKS)
+manifest_xor_reference_eco2 := $(ECO2_REFERENCE_GDS)
+manifest_xor_release_eco2 := release 1.3
+manifest_xor_checks_eco3 := build/eco3/checks
+manifest_xor_reference_eco3 := $(ECO2_FINAL)/$(TOP).gds
+manifest_xor_release_eco3 := release 1.5
+ifneq ($(filter $(HANDOFF_SOURCE),eco2 eco3),)
+MANIFEST_XOR_CHECKS := $(manifest_xor_checks_$(HANDOFF_SOURCE))
+MANIFEST_XOR_REFERENCE := $(manifest_xor_reference_$(HANDOFF_SOURCE))
+MANIFEST_XOR_RELEASE := $(manifest_xor_release_$(HANDOFF_SOURCE))
 MANIFEST_XOR_DAMAGED := $(HANDOFF_OUT)/manifest_xor_damaged
 MANIFEST_XOR = $(KLAYOUT_PYTHON) flow/handoff_readback.py manifest --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
   --source-def $(HANDOFF_DEF) --id-rtl $(HANDOFF_RTL)/control_regs.sv --reference-lef $(FROZEN_HANDOFF)/$(TOP).lef \
-  $(MANIFEST_OPTIONS) --xor "release 1.3=$(MANIFEST_XOR_DAMAGED)/$(1).txt" --out $(MANIFEST_XOR_DAMAGED)/MANIFEST.txt \
+  $(MANIFEST_OPTIONS) --xor "$(MANIFEST_XOR_RELEASE)=$(MANIFEST_XOR_DAMAGED)/$(1).txt" --out $(MANIFEST_XOR_DAMAGED)/MANIFEST.txt \
   > $(MANIFEST_XOR_DAMAGED)/$(1).log 2>&1
 
 .PHONY: manifest-xor-selftest
 manifest-xor-selftest: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef
 	rm -rf $(MANIFEST_XOR_DAMAGED)
 	mkdir -p $(MANIFEST_XOR_DAMAGED)
-	grep -q '^XOR PASS' $(ECO2_CHECKS)/xor.txt
-	sed 's/^XOR PASS .*/XOR FAIL Metal5.drawing 67\/0 differ and are not allowed/' $(ECO2_CHECKS)/xor.txt \
+	grep -q '^XOR PASS' $(MANIFEST_XOR_CHECKS)/xor.txt
+	sed 's/^XOR PASS .*/XOR FAIL Metal5.drawing 67\/0 differ and are not allowed/' $(MANIFEST_XOR_CHECKS)/xor.txt \
 	  > $(MANIFEST_XOR_DAMAGED)/failed.txt
 	! $(call MANIFEST_XOR,failed)
-	grep 'the XOR against release 1.3 did not pass: XOR FAIL Metal5' $(MANIFEST_XOR_DAMAGED)/failed.log
+	grep 'the XOR against $(MANIFEST_XOR_RELEASE) did not pass: XOR FAIL Metal5' $(MANIFEST_XOR_DAMAGED)/failed.log
 	@echo "ok   manifest stops on an XOR report that failed"
-	sed 's#^second: .*#second: $(ECO2_REFERENCE_GDS) (top cell $(TOP))#' $(ECO2_CHECKS)/xor.txt \
+	sed 's#^second: .*#second: $(MANIFEST_XOR_REFERENCE) (top cell $(TOP))#' $(MANIFEST_XOR_CHECKS)/xor.txt \
 	  > $(MANIFEST_XOR_DAMAGED)/other_gds.txt
 	! $(call MANIFEST_XOR,other_gds)
 	grep 'which is not the GDS handed off' $(MANIFEST_XOR_DAMAGED)/other_gds.log
 	test ! -e $(MANIFEST_XOR_DAMAGED)/MANIFEST.txt
-	@echo "ok   manifest stops on an XOR report of release 1.3's GDS against itself"
+	@echo "ok   manifest stops on an XOR report of the reference GDS against itself"
 handoff-selftest: manifest-xor-selftest
 endif
 

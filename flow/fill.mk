@@ -16,13 +16,16 @@ NOTCH_BOX := 1576 788 3152 1576
 # checks of a router-filled copy against the release do not apply. The filled layout's timing is
 # held at every corner to the database that its fill stage started from. ECO 2 was routed on the
 # filled layout and has no database before its fill, so its tables set it beside release 1.3's
-# filled layout by the same rule and hold no figure to be equal.
-OWN_FILL_SOURCES := filled eco2
+# filled layout by the same rule and hold no figure to be equal, and ECO 3's beside ECO 2's.
+OWN_FILL_SOURCES := filled eco2 eco3
 own_fill_log_filled := fill.log
 own_fill_log_eco2 := refill.log
 own_fill_reference_filled := eco1
 own_fill_release_eco2 := filled
 own_fill_release_name_eco2 := release 1.3
+own_fill_log_eco3 := refill.log
+own_fill_release_eco3 := eco2
+own_fill_release_name_eco3 := release 1.5
 ifneq ($(filter $(HANDOFF_SOURCE),$(OWN_FILL_SOURCES)),)
 OWN_FILL := yes
 OWN_FILL_REFERENCE := $(own_fill_reference_$(HANDOFF_SOURCE))

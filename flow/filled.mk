@@ -171,7 +171,7 @@ fill-drc-extra: $(FILLED_FINAL)/$(TOP).gds
 	  --out $(FILLED_DRC_TILES) --log $(FILLED_DRC_TILES).log
 
 # The picture of the filled layout, from its GDS, with the fill that the router's picture leaves out
-ifneq ($(filter $(HANDOFF_SOURCE),filled eco2),)
+ifneq ($(filter $(HANDOFF_SOURCE),filled eco2 eco3),)
 doc/layout.png: $(HANDOFF_GDS) $(HANDOFF_DEF) flow/filled/picture.py
 	mkdir -p $(HANDOFF_WORK)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/filled/picture.py --gds $(HANDOFF_GDS) \

@@ -596,7 +596,7 @@ layout-picture: $(PLACED_DEF)
 
 # The picture of the hand-off source's layout: make doc/layout.png HANDOFF_SOURCE=eco1. The
 # filled layout's is drawn from its GDS (flow/filled.mk).
-ifeq ($(filter $(HANDOFF_SOURCE),filled eco2),)
+ifeq ($(filter $(HANDOFF_SOURCE),filled eco2 eco3),)
 doc/layout.png: $(HANDOFF_DEF) $(FLOW_MIRROR)/picture.tcl $(FLOW_MIRROR)/png_note.py
 	mkdir -p $(HANDOFF_WORK)
 	$(call PICTURE,$(HANDOFF_DEF),$(HANDOFF_WORK)/layout.png,macros,$(if $(HANDOFF_SOURCE),$(HANDOFF_SOURCE)_))

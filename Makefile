@@ -66,6 +66,9 @@ ci-function:
 	$(MAKE) --no-print-directory eco2-source
 	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only lock,design \
 	  --out build/signoff/ci_eco2_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco3-source
+	$(SIGNOFF) run signoff/$(TOP)_eco3.toml --only lock,design \
+	  --out build/signoff/ci_eco3_function -j $(THREADS)
 
 ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci
@@ -73,12 +76,13 @@ ci-layout: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(THREADS)
 
 # Sign-off from a clean checkout. The frozen flow rebuilds the released layout, ECO 1 works on
-# its routed database, the fill stage on ECO 1's and ECO 2 on the filled one. Then three branches
-# run side by side: the released layout's runs followed by ECO 1's, the filled layout's runs
-# followed by ECO 2's, and the hand-off sets of the filled layout and of ECO 2 with the project's
-# own checks. Two sign-off runs at a time leave room in memory for a release run beside them
-# (four at once ran out of 48 GB). The IR maps, current density and manifest of each set need
-# its sign-off run, so they come last.
+# its routed database, the fill stage on ECO 1's, ECO 2 on the filled one and ECO 3 on ECO 2's.
+# Then four branches run side by side: the released layout's runs followed by ECO 1's, the
+# filled layout's runs followed by ECO 2's, the hand-off sets of the filled layout, ECO 2 and
+# ECO 3 with the project's own checks, and ECO 3's LVS followed by its runs. Four sign-off runs
+# at once ran out of 48 GB, and the LVS keeps ECO 3's runs from starting beside the other two
+# until late. The IR maps, current density and manifest of each set need its sign-off run, so
+# they come last.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RECORD ?=
 ECO_SOURCE = HANDOFF_SOURCE=$(ECO_NAME)
@@ -97,17 +101,20 @@ signoff: synth
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory fill-layout
 	$(MAKE) --no-print-directory eco2-layout
-	$(MAKE) --no-print-directory $(ECO2_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory eco3-layout
+	$(MAKE) --no-print-directory $(ECO2_SYNTH_NETLIST) $(ECO3_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/handoff/$(TOP).lef
 	$(MAKE) --no-print-directory $(ECO_SOURCE) $(abspath build/$(ECO_NAME)/handoff)/$(TOP).lef
-	$(MAKE) --no-print-directory $(ECO2_SOURCE) $(ECO2_LVS_INPUTS)
-	$(MAKE) --no-print-directory -j 4 signoff-frozen-eco signoff-filled-eco2-runs signoff-filled-eco2-sets signoff-eco2-lvs
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) $(ECO3_LVS_INPUTS)
+	$(MAKE) --no-print-directory -j 4 signoff-frozen-eco signoff-filled-eco2-runs signoff-filled-eco2-eco3-sets \
+	  signoff-eco3-lvs-runs
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) em-report
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) handoff-package
 	$(MAKE) --no-print-directory $(FILLED_SOURCE) ir-report-selftest em-report-selftest path-excerpt-selftest \
 	  PATHS_RUN=$(FILLED_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-eco2-package
+	$(MAKE) --no-print-directory signoff-eco3-package
 
 signoff-frozen:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_THREADS)
@@ -169,13 +176,45 @@ signoff-eco2-set:
 	$(MAKE) --no-print-directory eco2-floorplan-selftest eco2-checks-selftest eco2-xor-selftest eco2-net-table-selftest
 	$(MAKE) --no-print-directory $(ECO2_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
 
-# LVS of ECO 2's GDS against its physical netlist, with the runs on the two damaged copies, beside
-# the other branches. Its inputs are written before they start, so that no two branches write them.
-ECO2_LVS_INPUTS = $(abspath $(ECO2_BUILD)/handoff)/$(TOP).gds $(abspath $(ECO2_BUILD)/handoff)/$(TOP)_physical.v
+# ECO 3, the delivered layout: its hand-off set beside ECO 2's, its runs, and the LVS of its GDS
+# against its physical netlist with the runs on the two damaged copies. The LVS inputs are written
+# before the branches start, so that no two branches write them.
+ECO3_SOURCE = HANDOFF_SOURCE=$(ECO3_NAME) -o $(ECO3_CHAIN_FILE) -o $(ECO3_FILL_NET_DEF)
+ECO3_SIGNOFF_OUT = build/signoff/$(TOP)_$(ECO3_NAME)
+ECO3_FILLED_SPEFS = $(foreach corner,$(LAYOUT_CORNERS),$(abspath $(ECO3_BUILD)/handoff)/$(TOP)_$(corner)_filled.spef)
+ECO3_LVS_INPUTS = $(abspath $(ECO3_BUILD)/handoff)/$(TOP).gds $(abspath $(ECO3_BUILD)/handoff)/$(TOP)_physical.v
 
-.PHONY: signoff-eco2-lvs
-signoff-eco2-lvs:
-	$(MAKE) --no-print-directory -j 4 $(ECO2_SOURCE) lvs-physical-selftest
+.PHONY: signoff-eco3-set signoff-eco3-runs signoff-eco3-lvs signoff-eco3-lvs-runs signoff-eco3-package \
+  signoff-filled-eco2-eco3-sets
+signoff-eco3-set:
+	$(MAKE) --no-print-directory -j 2 $(ECO3_SOURCE) timing clock-skew $(ECO3_FILLED_SPEFS)
+	$(MAKE) --no-print-directory -j 4 $(ECO3_SOURCE) handoff
+	$(MAKE) --no-print-directory -j 2 $(ECO3_SOURCE) fill-timing
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) fill-timing-tables model-compare
+	$(MAKE) --no-print-directory eco3-xor
+	$(MAKE) --no-print-directory eco3-fill-checks
+	$(MAKE) --no-print-directory eco3-floorplan eco3-checks
+	$(MAKE) --no-print-directory eco3-floorplan-selftest eco3-checks-selftest eco3-xor-selftest
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
+
+signoff-eco3-runs:
+	$(SIGNOFF) run signoff/$(TOP)_$(ECO3_NAME).toml $(SIGNOFF_RECORD) --out $(ECO3_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_$(ECO3_NAME)_sustained.toml --only bench,power,ir,frozen,goals \
+	  --out $(ECO3_SIGNOFF_OUT)_sustained -j $(SIGNOFF_THREADS)
+
+signoff-eco3-lvs:
+	$(MAKE) --no-print-directory -j 4 $(ECO3_SOURCE) lvs-physical-selftest
+
+signoff-eco3-lvs-runs:
+	$(MAKE) --no-print-directory signoff-eco3-lvs
+	$(MAKE) --no-print-directory signoff-eco3-runs
+
+signoff-eco3-package:
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) ir-report IR_HOT_VDD_MV=$(F2_HOT_VDD_MV) IR_HOT_VSS_MV=$(F2_HOT_VSS_MV)
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) em-report
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) handoff-package HANDOFF_REVISION=0x03
+	$(MAKE) --no-print-directory $(ECO3_SOURCE) ir-report-selftest em-report-selftest path-excerpt-selftest \
+	  PATHS_RUN=$(ECO3_SIGNOFF_OUT)
 
 signoff-eco2-runs:
 	$(SIGNOFF) run signoff/$(TOP)_$(ECO2_NAME).toml $(SIGNOFF_RECORD) --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
@@ -197,6 +236,10 @@ signoff-filled-eco2-runs:
 signoff-filled-eco2-sets:
 	$(MAKE) --no-print-directory signoff-filled-set
 	$(MAKE) --no-print-directory signoff-eco2-set
+
+signoff-filled-eco2-eco3-sets:
+	$(MAKE) --no-print-directory signoff-filled-eco2-sets
+	$(MAKE) --no-print-directory signoff-eco3-set
 
 include eco/eco.mk
 include eco2/eco2.mk

@@ -84,7 +84,7 @@ class SavoryEdc:
             self.loaded = loader.loaded
 
     def load(self, words):
-        """Enter load mode, send one or more loads of (data, last) words, return to idle."""
+        """Enter load mode, send one load of (data, last) words, return to idle."""
         self.request_mode(LOAD)
         for data, last in words:
             self.cad_word(data, last)

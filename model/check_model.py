@@ -215,17 +215,36 @@ def check_capacity():
 
 
 def check_errors():
+    """ERROR, LOADED and ROWS_USED of bad loads. A band error stops neither the checks nor the row count."""
     table = [0] * 256
     table[7] = 65 << 8
-    results = {
-        "band": load_block(header_and_table(4, table) + [bin_header(0, 0)]),
-        "header": load_block([load_header(33)] + header_and_table()[1:]),
-        "last": load_block(header_and_table()[:10]),
-        "bin header": load_block(header_and_table() + [bin_header(0, 2049)]),
+    wide = header_and_table(4, table)
+    wrong_tag = bin_header(0, 0) ^ (1 << 60)
+    segment = pack_segment(0, 0, 2047, 0, 4, 1)
+    full = [bin_header(0, 2048)] + [segment] * 2048
+    oversize = [bin_header(0, 2049)] + [segment] * 2049
+    loads = {
+        "band": (wide + [bin_header(0, 0)], (4, False, 0)),
+        "header": ([load_header(33)] + header_and_table()[1:], (2, False, 0)),
+        "last": (header_and_table()[:10], (2, False, 0)),
+        "bin header": (header_and_table() + [wrong_tag], (2, False, 0)),
+        "last on a bin header": (header_and_table() + [bin_header(0, 2049)], (2, False, 0)),
+        "last on a wide band": (wide[:3], (2, False, 0)),
+        "band then tag": (wide + [wrong_tag, bin_header(1, 0)], (6, False, 0)),
+        "band then capacity": (wide + full + [bin_header(1, 4)] + [segment] * 4, (5, False, 512)),
+        "n of 2049": (header_and_table() + oversize + [bin_header(1, 4)] + [segment] * 4,
+                      (1, True, 1)),
     }
-    expected = {"band": 4, "header": 2, "last": 2, "bin header": 2}
-    ok = all(results[name].error == expected[name] and not results[name].loaded for name in results)
-    return ok, ", ".join(f"{name} {results[name].error}" for name in results)
+    ok = True
+    found = []
+    for name, (words, expected) in loads.items():
+        block = load_block(words)
+        state = (block.error, block.loaded, block.rows_used)
+        ok &= state == expected
+        if name == "n of 2049":
+            ok &= block.bin_counts()[:2] == [0, 4]
+        found.append(f"{name} {state[0]}")
+    return ok, ", ".join(found)
 
 
 def check_directory_clear():

@@ -1,7 +1,7 @@
 # CAD load parser: directory, segment banks and tolerance table
 
-from formats import (BANK_ROWS, BIN_TAG, BINS, CLASSES, LANES, LOAD_TAG, MAX_CANDIDATES,
-                     REACH_MAX, REACH_MIN, TOLERANCE_WORDS, field, pack_directory)
+from formats import (BANK_ROWS, BIN_TAG, BINS, CLASSES, LANES, LOAD_TAG, REACH_MAX, REACH_MIN,
+                     TOLERANCE_WORDS, field, pack_directory)
 
 HEADER, TOLERANCE, BIN_HEADER, SEGMENTS, DROP = range(5)
 
@@ -32,7 +32,10 @@ class CadLoader:
     def word(self, data, last):
         assert not self.done, "CAD words are refused once a load has ended"
 
-        if self.state == HEADER:
+        # A misplaced cad_last is not taken, so it sets FORMAT alone
+        if last and not self.closes_record(data):
+            self.format_error = True
+        elif self.state == HEADER:
             self.header(data)
         elif self.state == TOLERANCE:
             self.tolerance_word(data)
@@ -42,13 +45,17 @@ class CadLoader:
             self.segment_word(data)
 
         if last:
-            self.finish()
+            self.loaded = not (self.format_error or self.band_error)
+            self.done = True
 
-    def finish(self):
-        if self.state in (TOLERANCE, SEGMENTS, HEADER):
-            self.format_error = True
-        self.loaded = not (self.format_error or self.band_error)
-        self.done = True
+    def closes_record(self, data):
+        if self.state == TOLERANCE:
+            return self.tolerance_index == TOLERANCE_WORDS - 1
+        if self.state == BIN_HEADER:
+            return field(data, 20, 9) == 0
+        if self.state == SEGMENTS:
+            return self.remaining == 1
+        return self.state == DROP
 
     def header(self, data):
         reach = field(data, 5, 0)
@@ -67,14 +74,12 @@ class CadLoader:
             if field(band, 7, 0) > 16 * self.reach or field(band, 15, 8) > 16 * self.reach:
                 self.band_error = True
         self.tolerance_index += 1
-        if self.band_error:
-            self.state = DROP
-        elif self.tolerance_index == TOLERANCE_WORDS:
+        if self.tolerance_index == TOLERANCE_WORDS:
             self.state = BIN_HEADER
 
     def bin_header(self, data):
         count = field(data, 20, 9)
-        if field(data, 63, 60) != BIN_TAG or field(data, 59, 21) != 0 or count > MAX_CANDIDATES:
+        if field(data, 63, 60) != BIN_TAG or field(data, 59, 21) != 0:
             self.fail_format()
             return
 

@@ -86,8 +86,8 @@ its test or run has passed.
        4,600 cycles although the image averaged one point in four pixels.
      - serious
      - The two macros form one interleaved 512-entry queue, and the
-       specification states the burst envelope (640 points at 16
-       candidates after an empty queue).
+       specification states the burst envelope (639 points at 16
+       candidates after an empty queue and an idle search).
      - Testbench run ``burst`` (stall figure against the envelope) and the
        sustained workload with no stall.
      - closed: ``burst`` stalls 4,214 cycles against 4,212 predicted, the sustained workload none (F2)

@@ -1076,7 +1076,7 @@ Test mode and scan
 ``test_mode`` high opens every clock gate and bypasses both reset
 synchronizers. With ``scan_en`` high the flops shift. In functional mode
 ``test_mode`` and ``scan_en`` must be tied low, since the functional
-constraints hold them there.
+constraints hold them there, and ``scan_in`` may take any value.
 
 The 5,853 flops of revision 0x02 (5,820 in revision 0x01) form eight
 chains, each on one clock. Both clocks must run

@@ -161,12 +161,14 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The host raises
-``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them.
-The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
-valid for a read (0 for a write). The host then lowers ``reg_req``, and the
-block lowers ``reg_ack``. The host may raise ``reg_req`` again in the cycle
-after it sees ``reg_ack`` low. An access takes about ten ``reg_clk`` cycles,
-and the port works at any ``reg_clk`` frequency up to 50 MHz.
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access
+is done, with ``reg_rdata`` valid for a read (0 for a write). The host then
+lowers ``reg_req``, and the block lowers ``reg_ack``. The host may raise
+``reg_req`` again in the cycle after it sees ``reg_ack`` low. An access
+takes about ten ``reg_clk`` cycles, and the port works at any ``reg_clk``
+frequency up to 50 MHz. Its period may change from cycle to cycle, as long
+as no cycle is shorter than 20 ns.
 ``reg_ack`` stays low while the register side is in reset. It does not rise
 while the core is in reset, except in the first two ``reg_clk`` cycles of a
 core reset for an access that the core had already finished (see the
@@ -176,7 +178,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
-ignore writes, and writes to read-only registers are ignored.
+ignore writes, and so do bits that a register does not list. Writes to
+read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +222,8 @@ ignore writes, and writes to read-only registers are ignored.
    * - 0x06
      - ROWS_USED
      - RO
-     - 9:0 bank rows taken by the last load
+     - 9:0 bank rows given to bins so far by the current or last load (0
+       from the entry into load mode)
      - 0
    * - 0x07
      - POINT_COUNT
@@ -315,10 +319,18 @@ Where requests meet
        then the march runs. LOADED is cleared.
    * - Inspect requested after BIST, a core reset or an incomplete load
      - Refused, ERROR.MODE is set and CTRL.MODE reads the current mode.
+   * - Inspect requested as a load completes
+     - The request is judged by LOADED when the core performs it. LOADED is
+       set at the second ``clk`` edge after the edge that takes the load's
+       final word, so a request that the core performs in a cycle ending at
+       or before that edge is refused. ERROR.MODE is set, and the block
+       stays in load mode with the load complete.
    * - CTRL written again while a mode change waits
      - The latest request is the one entered when the drain ends.
    * - THRESHOLD written during a frame
-     - Takes effect at the next ``pix_sof``.
+     - Each frame uses THRESHOLD as it stands four ``clk`` cycles after its
+       first pixel is accepted, so a later write takes effect at the next
+       ``pix_sof``.
    * - COUNT_CLEAR in the same cycle as a count event
      - The counter reads 0 afterwards; the event is not counted. A counter
        counts an event one ``clk`` cycle after it (a record counts one cycle

@@ -180,7 +180,7 @@ the next write always goes to the other macro and one holding register is
 enough.
 
 The extractor can't be stopped. The front end therefore lowers ``pix_ready``
-while fewer than 32 queue entries are free, which covers every point that
+while 32 or fewer queue entries are free, which covers every point that
 pixels already in the front end and extractor can still produce.
 
 The search takes ``max(3, ceil(n / LANES))`` cycles for a point with ``n``
@@ -189,10 +189,10 @@ candidates the queue neither fills nor empties. A denser burst fills it: a
 run of ``B`` consecutive pixels that each give a point with 16 candidates
 fills the queue by ``3B/4`` entries. The burst envelope is therefore: pixels
 never stall while the queue occupancy stays below 480 entries, which holds
-for a burst of up to 640 consecutive points at 16 candidates that follows an
-empty queue. A full-width horizontal edge (about 2,040 points in one line)
-exceeds it and stalls pixels until the queue drains. The stall is expected
-and is measured by the burst test.
+for a burst of up to 639 consecutive points at 16 candidates that follows an
+empty queue and an idle search. A full-width horizontal edge (about 2,040
+points in one line) exceeds it and stalls pixels until the queue drains. The
+stall is expected and is measured by the burst test.
 
 Bins and the directory
 ----------------------
@@ -230,7 +230,8 @@ when the sum over its bins of ``ceil(n / LANES)`` is at most 512 rows, so at
 most 128 bins can hold 16 candidates each. The loader gives rows to bins in
 stream order and refuses a bin whose rows would pass row 511: that bin is
 marked empty, its segment words are read and dropped, and ERROR.CAPACITY is
-set. A bin's rows therefore never wrap into another bin's rows.
+set. A bin with ``n`` above 2,048 never fits and is refused the same way. A
+bin's rows therefore never wrap into another bin's rows.
 
 Reach. Every segment is listed in every bin that it passes within the load's
 reach ``R`` (1 .. 32 pixels), and each bin keeps its own copy clipped to the
@@ -239,9 +240,10 @@ given in the load header, and no band of any class may exceed it: a narrow
 segment near a bin must be listed there even when a wider class lies
 nearer. The loader refuses a load whose tolerance table has a band wider
 than ``16 R`` on either side (ERROR.BAND): the load does not complete, and
-the loader drops words up to and including ``cad_last``. A clipped end is
-never nearer a point of its bin than the reach, so clipping changes no
-verdict.
+the loader still checks the rest of the load up to and including
+``cad_last``, so later words can also set ERROR.FORMAT or ERROR.CAPACITY. A
+clipped end is never nearer a point of its bin than the reach, so clipping
+changes no verdict.
 
 Segment word
 ~~~~~~~~~~~~
@@ -419,6 +421,10 @@ inspect drops ``pix_ready`` at once and abandons the frame in progress; the
 next inspection starts at a ``pix_sof``. Entering BIST clears LOADED, because
 the march overwrites every macro, and runs the march once.
 
+Writing the current mode to CTRL.MODE enters nothing again and cancels a
+change that waits. A request to leave inspect abandons the frame in progress
+at once, even if inspect is requested again before the drain ends.
+
 CAD load
 ~~~~~~~~
 
@@ -445,9 +451,10 @@ last word of a record (the last tolerance word, a bin header with ``n = 0``,
 or a bin's last segment word). The load completes at that word, and LOADED
 is set if no format or band error was seen. A wrong header, bin header or
 misplaced ``cad_last`` sets ERROR.FORMAT, and the loader then drops words up
-to and including ``cad_last``. ROWS_USED gives the rows that the load took.
-Once a load has ended, ``cad_ready`` stays low until load mode is entered
-again.
+to and including ``cad_last``. A misplaced ``cad_last`` on a tolerance word
+sets ERROR.FORMAT alone, whatever its bands. ROWS_USED gives the rows that
+the load took. Once a load has ended, ``cad_ready`` stays low until load
+mode is entered again.
 
 Resets
 ------

@@ -426,6 +426,19 @@ macros.
      - 0
      - 0 but the density windows over the notch
      - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+   * - B6
+     - ``3b0eccc`` (ECO 3)
+     - bench of ECO 3: SCRATCH writes cut by the register-side reset while
+       a THRESHOLD write is offered, 62 cuts at 50 and 40 MHz, and one
+       write held through the release; 16 of 16 on ECO 3, ``reg_reset``
+       fails on revision 0x03 (THRESHOLD 5 after 50 cuts), self-test 17 of
+       17
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not changed
 
 ``signoff.csv`` holds the figures of F3 for the released configuration,
 those of K2 for the ECO configuration, those of D3 for the filled one and

@@ -50,6 +50,8 @@ class SavoryEdc:
     # modes
 
     def request_mode(self, mode):
+        if mode == self.mode:
+            return True
         if mode == INSPECT and not self.loaded:
             self.error |= ERROR_MODE
             return False

@@ -355,7 +355,9 @@ Where requests meet
        once, after it. A read returns the value after reset.
    * - Register-side reset during a read or write
      - No acknowledge. The core performed the access in full or not at
-       all; the host repeats it.
+       all; the host repeats it. While the register side is in reset the
+       port takes no access, whatever ``reg_req`` does, and a request still
+       high when the reset ends is performed once after it.
    * - Access in the first cycle after either reset ends
      - Performed normally.
 
@@ -379,6 +381,8 @@ The host tells the revisions apart by ID bits 7:0.
      - NOSEG_COUNT at 0x0C, and FAIL_COUNT leaves out the no-segment
        records. ERROR bit 4 reads 0.
    * - 0x03
-     - 1.4
+     - 1.4 to 1.6
      - ERROR bit 4, NOSEG. A metal-only change of the filled layout of
-       release 1.3, with nothing else changed.
+       release 1.3, with nothing else changed. Release 1.6 (ECO 3) repairs
+       the register port's handling of an access offered during a
+       register-side reset, with the same ID.

@@ -481,8 +481,11 @@ A register-side reset alone clears the host side of the bridge. ``reg_ack``
 is low during it. The core sees it through a two-flop synchronizer, as a
 synchronous clear, and its stream traffic goes on. A cut access was either
 performed in full by the core or not at all, and was not acknowledged, so
-the host repeats it. The held address and data registers are not reset, so
-a cut access never reaches another address.
+the host repeats it. The held address and data registers are not reset,
+and they load only while the register side is out of reset, so a cut access
+never reaches another address. While the register side is in reset the port
+takes no access, whatever ``reg_req`` does, and a request still high when
+the reset ends is performed once after it.
 
 Neither domain's logic is cleared asynchronously by the other domain's
 reset. The handshake's acknowledge passes three flops on the host side and
@@ -749,9 +752,16 @@ The RTL was frozen at commit ``f3a2c03``, the last change being the SCRATCH
 register that the first full sign-off run (F1) asked for. The outline was
 fixed at the same time (see Floorplan). A later change to the RTL needs a
 reason from a report, a review or a failing test. The files in ``rtl/``
-stay as frozen. Revision 0x02 changes them only through the patches of
-ECO 1, and revision 0x03 through those of ECO 2 on top of them (see the next
-two sections). The current revision is 0x03.
+stay as frozen in their logic. Revision 0x02 changes them only through the
+patches of ECO 1, revision 0x03 through those of ECO 2 on top of them, and
+ECO 3 repairs revision 0x03 through its own patch (see the next three
+sections). The current revision is 0x03 with ECO 3.
+
+The bin lookup's ``first_row_latency`` assertion checks a three-deep history
+of issued points that the block's reset clears, because the search clock
+stops during a reset and ``$past`` would carry a point issued before it into
+the cycles after it. That is verification code, which synthesis leaves out,
+so every revision's netlist is the same as with the assertion's first form.
 
 Revision 0x02 (ECO 1)
 ---------------------
@@ -862,9 +872,35 @@ left at the slow corner when the fill is extracted as grounded metal (run
 R4). A metal-only change can't resize the cells on that path.
 
 The change is made as a metal-only ECO on the filled layout of release 1.3,
-with the flop and gates taken from the spare cells that ECO 1 placed. The same
-revision moves the bin lookup's ``first_row_latency`` assertion from
-``$past`` onto a three-deep history of issued points that the block's reset
-clears, because the search clock stops during a reset and ``$past`` would
-carry a point issued before it into the cycles after it. That is
-verification code and adds no logic.
+with the flop and gates taken from the spare cells that ECO 1 placed.
+
+ECO 3 (register bridge repair)
+------------------------------
+
+In revisions 0x01 to 0x03 a register-side reset cleared the bridge's request
+and done flops at once, but its start condition did not see the reset. At
+every ``reg_clk`` edge of the reset at which ``reg_req`` was high, the held
+address and data loaded from the port, while the core, which learns of the
+reset two ``clk`` edges later, could still perform the access that its
+synchronizer had already seen. An access offered during the reset was then
+performed in place of the cut one. ECO 3 holds the start condition low
+while the register side is in reset::
+
+    start = reg_req && !request && !done && !ack_seen && reg_rst_n
+
+Here ``reg_rst_n`` is the host side's reset after its synchronizer. Every
+register, the ID (0x5EDC0403), every port and the result record stay as in
+revision 0x03, so software can't tell ECO 3 from ECO 2 by reading the block.
+
+The change is a metal-only ECO on ECO 2's layout. The spare and2 of cluster
+5 goes between the bridge's nor3 (of request, done and the synchronized
+acknowledge) and the nand2 with ``reg_req`` that gives start. Its reset input
+is tapped from the buffer whose outputs also drive the request and done
+flops' resets. When the reset asserts during an access, the and2's input
+falls before either flop's output rises through the nor3, so start stays
+low without a pulse wherever the reset falls against ``reg_clk`` (run T1
+gives the margins). A reset that falls within the setup window of the edge
+at which a new access starts is another matter: that edge can then load part
+of the held access, and the request flop, cleared as it is set, can give a
+short pulse to the core's synchronizer. The host starts no access while it
+resets the block, so we leave that window open.

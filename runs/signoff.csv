@@ -59,6 +59,26 @@ savory_edc_eco2,setup_slack_ns,0.549575
 savory_edc_eco2,synth_cells,35371
 savory_edc_eco2,timed_endpoints,30356
 savory_edc_eco2,wire_length_um,2.35118e+06
+savory_edc_eco3,bench_burst_predicted_stall_cycles,4212
+savory_edc_eco3,bench_burst_stall_cycles,4214
+savory_edc_eco3,bench_candidates_per_cycle,3.989
+savory_edc_eco3,bench_pixel_stall_cycles,0
+savory_edc_eco3,bench_window_end_ns,436881
+savory_edc_eco3,bench_window_start_ns,95528.5
+savory_edc_eco3,cell_area_um2,730111
+savory_edc_eco3,core_area_um2,4.86507e+06
+savory_edc_eco3,die_area_um2,4.96755e+06
+savory_edc_eco3,excepted_endpoints,5430
+savory_edc_eco3,exceptions,14
+savory_edc_eco3,hold_slack_ns,0.07879
+savory_edc_eco3,max_delays_ns,8.333
+savory_edc_eco3,multicycles,3
+savory_edc_eco3,period_ns,8.333
+savory_edc_eco3,power_mw,101.194
+savory_edc_eco3,setup_slack_ns,0.549551
+savory_edc_eco3,synth_cells,35336
+savory_edc_eco3,timed_endpoints,30356
+savory_edc_eco3,wire_length_um,2.35163e+06
 savory_edc_filled,bench_burst_predicted_stall_cycles,4212
 savory_edc_filled,bench_burst_stall_cycles,4214
 savory_edc_filled,bench_candidates_per_cycle,3.989

@@ -26,3 +26,13 @@ sim_stop_ps = -timeout $(1) --status $(2) --status-ended
 sim_stopped_at_limit = grep -q '^timeout ' $(1)
 # The annotation and timing check counts of a run log, as 'name value' lines
 sim_annotation_counts = python3 tools/sim_annotation.py
+
+# Second testbench tops on the sign-off bench's simulator, with the options of tb/run_bench.sh,
+# which builds savory_edc_tb alone: $(call bench_top_build,TOP,FOLDER,SOURCES) builds FOLDER/TOP.
+# A run stops at the first failed assertion or $error unless bench_top_keep_going is among its
+# plusargs, and each such failure prints a line that holds bench_top_failure.
+BENCH_SIMULATOR := verilator
+bench_top_build = $(BENCH_SIMULATOR) --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps --top-module $(1) --Mdir $(2) -o $(1) $(3)
+bench_top_keep_going = +verilator+error+limit+10000
+bench_top_failure = %Error

@@ -199,6 +199,7 @@ signoff-filled-eco2-sets:
 	$(MAKE) --no-print-directory signoff-eco2-set
 
 include eco/eco.mk
+include tb/reset_load.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
 include flow/eco1.mk

@@ -43,8 +43,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(TOOL_BUILD_DIRS)
 
 # Continuous integration: model and data, function of the released RTL and
-# of revision 0x02's patched copy, synthesis, placement, equivalence of the
-# placed netlist, early sign-off and the floorplan targets
+# of revision 0x02's patched copy, the reset-and-load bench on both with its
+# self-test, synthesis, placement, equivalence of the placed netlist, early
+# sign-off and the floorplan targets
 PYTHON ?= python3
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/savory_edc.toml
@@ -66,6 +67,7 @@ ci-function:
 	$(MAKE) --no-print-directory eco2-source
 	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only lock,design \
 	  --out build/signoff/ci_eco2_function -j $(THREADS)
+	$(MAKE) --no-print-directory reset-load-bench reset-load-bench-selftest
 
 ci-layout: synth
 	$(MAKE) --no-print-directory flow-ci

@@ -426,6 +426,18 @@ macros.
      - 0
      - 0 but the density windows over the notch
      - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+   * - B5
+     - ``26b114e`` (revisions 0x01 and 0x02)
+     - RTL simulation, a second bench top: 28 core resets of 85 to 145 ns
+       with 301 to 437 results owed, each followed by a new load and a full
+       inspection
+     - none
+     - none
+     - none
+     - none
+     - none
+     - passes on both; the old ``first_row_latency`` fails after 21 of 28
+       cuts, in the inspection after the load
 
 ``signoff.csv`` holds the figures of F3 for the released configuration,
 those of K2 for the ECO configuration, those of D3 for the filled one and

@@ -68,7 +68,7 @@ ci-function:
 	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only lock,design \
 	  --out build/signoff/ci_eco2_function -j $(THREADS)
 	$(MAKE) --no-print-directory eco3-source
-	$(SIGNOFF) run signoff/$(TOP)_eco3.toml --only lock,design \
+	$(SIGNOFF) run signoff/$(TOP)_eco3.toml --only lock,design,bench \
 	  --out build/signoff/ci_eco3_function -j $(THREADS)
 	$(MAKE) --no-print-directory reset-load-bench reset-load-bench-selftest
 
@@ -178,9 +178,9 @@ signoff-eco2-set:
 	$(MAKE) --no-print-directory eco2-floorplan-selftest eco2-checks-selftest eco2-xor-selftest eco2-net-table-selftest
 	$(MAKE) --no-print-directory $(ECO2_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
 
-# ECO 3, the delivered layout: its hand-off set beside ECO 2's, its runs, and the LVS of its GDS
-# against its physical netlist with the runs on the two damaged copies. The LVS inputs are written
-# before the branches start, so that no two branches write them.
+# ECO 3, the delivered layout: its hand-off set beside ECO 2's with the reset race at its and2,
+# its runs, and the LVS of its GDS against its physical netlist with the runs on the two damaged
+# copies. The LVS inputs are written before the branches start, so that no two branches write them.
 ECO3_SOURCE = HANDOFF_SOURCE=$(ECO3_NAME) -o $(ECO3_CHAIN_FILE) -o $(ECO3_FILL_NET_DEF)
 ECO3_SIGNOFF_OUT = build/signoff/$(TOP)_$(ECO3_NAME)
 ECO3_FILLED_SPEFS = $(foreach corner,$(LAYOUT_CORNERS),$(abspath $(ECO3_BUILD)/handoff)/$(TOP)_$(corner)_filled.spef)
@@ -195,8 +195,9 @@ signoff-eco3-set:
 	$(MAKE) --no-print-directory $(ECO3_SOURCE) fill-timing-tables model-compare
 	$(MAKE) --no-print-directory eco3-xor
 	$(MAKE) --no-print-directory eco3-fill-checks
-	$(MAKE) --no-print-directory eco3-floorplan eco3-checks
-	$(MAKE) --no-print-directory eco3-floorplan-selftest eco3-checks-selftest eco3-xor-selftest
+	$(MAKE) --no-print-directory eco3-floorplan eco3-checks eco3-reset-race
+	$(MAKE) --no-print-directory eco3-floorplan-selftest eco3-checks-selftest eco3-xor-selftest \
+	  eco3-reset-race-selftest
 	$(MAKE) --no-print-directory $(ECO3_SOURCE) model-compare-selftest handoff-selftest spare-table-selftest fill-selftest
 
 signoff-eco3-runs:
@@ -255,4 +256,5 @@ include flow/eco2_layout.mk
 include flow/eco2_nets.mk
 include flow/eco3_layout.mk
 include flow/eco3.mk
+include flow/eco3_checks.mk
 include flow/glitch.mk

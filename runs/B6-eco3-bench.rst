@@ -26,7 +26,7 @@ The rule that the bench now holds the bridge to is:
     performed once after it.
 
 The interface specification's row for a register-side reset during a read
-or write does not say this yet.
+or write states it since ECO 3.
 
 What the bench checks now
 -------------------------

@@ -426,6 +426,37 @@ macros.
      - 0
      - 0 but the density windows over the notch
      - 0.730 mm2, 52.5%; 101.19 mW, drop 2.97 / 3.49 mV
+   * - K4
+     - ``62f7a63`` (ECO 3)
+     - ECO 3, one spare and2 in the bridge's start on ECO 2's layout, 5
+       nets routed again, six masks changed
+     - +0.550
+     - 0
+     - +0.079
+     - 0
+     - 0 but the density windows over the notch
+     - not changed
+   * - T1
+     - ``e5fd62b`` (ECO 3)
+     - reset race at ECO 3's and2, three corners, as drawn and with the
+       fill grounded: least margin 0.393 ns (fast), self-test 6 of 6
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not changed
+   * - R7
+     - ``e5fd62b`` (revision 0x03 with ECO 3)
+     - release 1.6 from a clean clone: every layout, ECO 3's set, LVS and
+       reset race; released and ECO 1 layouts signed off (PASS), filled,
+       ECO 2 and ECO 3 layouts OPEN on the density window tool rows only
+     - +0.550 (+0.414 with fill grounded)
+     - 0
+     - +0.079 (+0.058 with fill grounded)
+     - 0
+     - 0 but the density windows over the notch
+     - 0.730 mm2, 52.5%; 101.19 mW, drop 2.98 / 3.49 mV
    * - B5
      - ``26b114e`` (revisions 0x01 and 0x02)
      - RTL simulation, a second bench top: 28 core resets of 85 to 145 ns
